@@ -110,8 +110,8 @@ The panel samples ``PIX``, ``DE``, ``HSYNC`` and ``VSYNC`` on the rising edge of
 The chip changes these outputs on the second rising CLK edge after the rising CLK edge that raises ``PCLK``, nominally 23.5 ns after the rising edge of ``PCLK``.
 ``PCLK`` is high for four CLK cycles and low for four.
 
-``RING_IN`` is sampled on the rising edge of ``RCLK`` and must be valid 45 ns before it.
-``RING_OUT`` and ``IRQ`` change after the rising edge of ``RCLK`` and are valid within 45 ns of it.
+``RING_IN`` may change up to 45 ns after a rising edge of ``RCLK`` and is sampled at the next rising edge.
+``RING_OUT`` and ``IRQ`` change after a rising edge of ``RCLK`` and are valid from 45 ns before the next rising edge until that edge.
 
 In scan test (``TEST_MODE`` high) the six scan chains run from ``LINK_SYM[k]`` to ``PIX[k]`` for k = 0 to 5, shifted on ``CLK`` while ``SCAN_EN`` is high.
 The scan and BIST description is in the plan.
@@ -125,7 +125,7 @@ Symbols
 ``LINK_SYM`` carries three 9-bit symbols per LCLK cycle.
 Symbol 0 is the earliest and lies in bits 8:0, symbol 1 in bits 17:9 and symbol 2 in bits 26:18.
 Bit 8 of each symbol is the control flag (K) and bits 7:0 are the data byte.
-While ``LINK_LOCK`` is low the symbols of that cycle are discarded, and an update that is open is aborted (see `Errors`_).
+While ``LINK_LOCK`` is low the symbols of that cycle are discarded, and an update that is open is aborted (see `Update rectangles`_).
 
 .. list-table:: Control symbols (K = 1)
    :header-rows: 1
@@ -265,7 +265,7 @@ Errors
   Each counts once in ``FRAMING_ERRORS``.
   Words already written stay written.
   An aborted update does not complete and cannot make the frame valid.
-  The link error counts reach the core within 32 LCLK cycles of the error, so that they can be read over the ring while the link sleeps.
+  The link writes its error counts into the update FIFO within 32 LCLK cycles of the error, before LCLK may stop, so that they can be read over the ring while the link sleeps.
 
 Word rate and overflow
 ----------------------
@@ -316,8 +316,9 @@ Early transport
 ---------------
 
 An update that follows an early-transport lead is written while it is shown.
-Its start request is set once the frame memory has written the rectangle's lines up to ``Y + ET_MARGIN`` (or the whole rectangle, if shorter).
-Scanout then trails the writes by at least ``ET_MARGIN`` lines, because a line arrives over the link in at most a third of the time that scanout takes for it.
+Its start request is set once the frame memory has written the first word of line ``Y + ET_MARGIN``, or when the update completes, whichever comes first.
+At the default timing a full line arrives over the link in about 2.4 us and is shown in 37.65 us, so scanout stays at least ``ET_MARGIN`` lines behind the writes.
+A configuration with much shorter lines, or a source that pauses inside an update, needs a larger margin.
 Every frame that starts after this request was set trails the writes and shows the whole update.
 The completion of an early-transport update therefore sets no request when a frame has started since its early-transport request was set, and sets the request as usual otherwise.
 
@@ -397,7 +398,7 @@ All registers are 16 bits.
 Unused bits read 0 and ignore writes.
 Counters are 16 bits, saturate at 0xFFFF and are cleared by ``CTRL.COUNT_CLEAR`` and by a reset of the core.
 Status values are read from copies in the ring's clock domain, which follow the core within 16 RCLK cycles.
-Configuration written over the ring reaches the core within 16 RCLK cycles and the link domain while LCLK runs.
+Configuration written over the ring reaches the core within 16 RCLK cycles, also after a reset of the core, and reaches the link domain while LCLK runs.
 
 .. list-table::
    :header-rows: 1
@@ -584,7 +585,7 @@ Each clock domain has its own reset, asserted asynchronously and released synchr
      - applied and released at a falling edge of ``PCLK``, so ``PCLK`` never has a short pulse; while it lasts ``PCLK`` and the east outputs are 0; scanout timing, counters, status, ``FRAME_VALID`` and MBIST results are cleared; the update FIFO is emptied, the link side drops and counts words until the core has left reset, and an update in flight is aborted
    * - Link (LCLK)
      - ``CTRL.LINK_RESET`` = 1
-     - link receiver, packer and the FIFO's write side; the FIFO is emptied; an update in flight is aborted, and the core counts it once in ``FRAMING_ERRORS`` when it reads the next packet start; symbols are ignored until the release; the frame memory, scanout and the frame valid state are not touched
+     - link receiver, packer and the FIFO's write side; the FIFO is emptied; error counts not yet written into the FIFO are lost; an update in flight is aborted, and the core counts it once in ``FRAMING_ERRORS`` when it reads the next packet start; symbols are ignored until the release; the frame memory, scanout and the frame valid state are not touched
    * - Ring (RCLK)
      - ``CTRL.RING_RESET`` written 1
      - a pulse of 16 RCLK cycles returns every ring register to its reset value; frames pass unchanged meanwhile; the next frame that starts after the pulse is served

@@ -1,0 +1,112 @@
+=============================
+Lemongrass-TCON design review
+=============================
+
+The plan was reviewed before any design work by reading it against the requirements and working concrete cases through it.
+The cases covered ordinary operation, limits and mode changes, and the budgets across clock boundaries and corners.
+Only faults that could be shown with a failing case were kept, and the plan was corrected for each of them.
+The corrected plan is Lemongrass-TCON plan, and the behaviour at the pins is in Lemongrass-TCON interface.
+The runs named in the last column are runs of the testbench, listed in Lemongrass-TCON plan, Verification.
+
+Findings before design
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - The CRCs settle a few LCLK cycles after the last symbol, and LCLK may stop 32 cycles (356 ns) later. A ring read needs several 100 ns RCLK periods before its address is in, so a request into the link domain finds LCLK stopped and the shared ring hangs until the next burst.
+     - serious
+     - The CRCs and link error counts travel to CLK in the END or STATUS entry of the update FIFO. The ring reads only CLK or RCLK copies, and the link domain samples its settings while LCLK runs.
+     - link-sleep run
+   * - DR2
+     - An 8-entry FIFO holds both pointers at 13 in a burst when the core alone is reset. The read pointer restarts at 0, so the reader sees 13 entries in 8 slots and replays stale words and markers while the writer overwrites slots being read.
+     - serious
+     - A reset of either side clears both pointers, and the write side stays closed until the read side's release has crossed back. The update in flight is dropped and counted.
+     - core-reset and link-reset runs, each in mid-burst with an update in the first cycle after release
+   * - DR3
+     - A ring soft-reset bit that its own domain's reset clears lasts about 1 ns, less than the reset tree's insertion delay. A bit kept out of that reset stays set, the ring stays in bypass, and no ring write can reach it.
+     - serious
+     - The ring soft reset is a pulse of 16 RCLK cycles from a counter that only ``RST_N`` clears.
+     - ring-reset run, with a ring access in the first frame after the pulse
+   * - DR4
+     - The link soft-reset bit and the reset synchronizer stages sit on the scan chains. A shift pattern that loads the asserting value resets every LCLK flop, which clears the west part of all six chains in the middle of a shift.
+     - serious
+     - Under TEST_MODE each domain's reset is ``RST_N`` through a bypass mux in ``reset_sync``, and the soft resets have no effect.
+     - scan shift simulation on the final netlist, with ones and zeros through every flop
+   * - DR5
+     - The macro forbids any access in the cycle before and after an ``A_BIST_EN`` change. During a burst into band 0 the macro is written every 2.52 cycles and read by scanout every 32, so an access falls into that window and a good macro can be reported failing.
+     - serious
+     - The start stops scanout reads and the FIFO's writes to the macros at their registers. ``A_BIST_EN`` changes only after ``A_MEN`` has been low for a cycle, and functional access resumes two cycles after it falls. The frame is marked lost afterwards.
+     - mbist run, started during scanout and a burst, with an assertion in each macro wrapper
+   * - DR6
+     - Without line framing a two-pixel column at x = 3 carries two one-pixel words in four symbols, 1.5 words per LCLK or 135 million a second. One macro takes 85 million, so an 8-entry FIFO fills at 50 million words a second and overflows after about ten lines (160 ns).
+     - serious
+     - Every line is framed by six to sixteen symbols, which bounds the fastest case at one word per 1.57 core cycles. The FIFO depth (16) is derived from that case with scanout contention, and overflow is counted and flagged.
+     - narrow-column run, one- and two-pixel columns over a full band with minimum framing
+   * - DR7
+     - The seven registers listed for scanout make only six transfers. Because the pad register loads on one divider phase in eight, the delivered latency could be anything from 6 to 13 cycles.
+     - serious
+     - A per-macro address and arbitration register was added beside the macros, and the read address is issued seven CLK edges before the pad register loads on phase 2.
+     - ``scanout_latency_cycles`` in the workload run, held at 7
+   * - DR8
+     - A 3.33 mm core in a 3.9 mm die leaves 285 um per side, but seal ring, bond pad, pad cell and core ring need 337 um. At 3.9 mm the core would shrink to 3.23 mm and utilization rise to 55%.
+     - minor
+     - The die is about 4.0 mm, computed by the floorplan script from the queried sizes.
+     - floorplan check of utilization on the placed design, in CI
+   * - DR9
+     - A core soft reset asserted 5 ns after a PCLK rise ends the high phase after 5 ns instead of 47 ns, and the pixel outputs change inside the panel's 10 ns hold window.
+     - minor
+     - The core reset is applied and released at a falling edge of PCLK, and PCLK is held at 0 while it lasts.
+     - core-reset run, with the east output phase checked at the pins
+   * - DR10
+     - A rectangle at x = 318 with width 4 places pixels 320 and 321 in word ``(y mod 24) * 80 + 80``, which is the first word of line y + 1.
+     - minor
+     - Rectangles are clipped to 320x240 and counted in ``CLIPPED``.
+     - clipping run, rectangles across the right and bottom edges
+   * - DR11
+     - Eight symbols at three per 11.111 ns LCLK take 29.63 ns, 2.52 core cycles, so a goal of 2.5 would fail on the stimulus alone.
+     - minor
+     - The plan derives the link-limited rate of 2.52 cycles per word, at most 2.58 with line framing, and the goal on ``burst_cycles_per_word`` is 2.6.
+     - ``burst_cycles_per_word`` in the workload run
+
+Later findings
+==============
+
+The following cases were found by a second reading of the plan against the requirements, after the first corrections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR12
+     - In test mode the three domains share CLK, yet func and mbist treat the crossings as asynchronous and a shift constraint with SCAN_EN at 1 times only shift paths. A capture edge from the LCLK root into a CLK-side synchronizer therefore had no setup or hold check in any mode, although the two roots are skewed by the clock mux.
+     - serious
+     - The shift constraints fix TEST_MODE at 1 and leave SCAN_EN free, so capture paths, including those between the former domains, get setup and hold checks.
+     - shift-mode timing at sign-off
+   * - DR13
+     - An update completes while line 100 of a frame is shown, and the plan said neither whether a frame starts at once, cutting the current frame short, nor whether the completion is dropped until the longest interval. An early-transport update that the current frame already trails would also set a second request at completion and show the same content twice.
+     - serious
+     - The completion is held pending until the minimum blank ends. An early-transport update that the current frame trails sets no second request.
+     - refresh and early-transport runs
+   * - DR14
+     - A header fails its ECC after the last END entry of a burst, and the source then sleeps the link. No END entry follows, so the error count stays in the link domain when LCLK stops 32 cycles later, and ``HEADER_ERRORS`` does not change while the link sleeps. An aborted update and words lost to overflow fail the same way.
+     - serious
+     - A STATUS entry is written within 32 LCLK cycles of a header error, an aborted update or an overflow, and FIFO space is reserved for END and STATUS entries.
+     - link-sleep and link-error runs
+   * - DR15
+     - A whole-frame update is still in the FIFO when MBIST starts. March C- leaves every word at zero, then the read side drains the rest of the update, and its END entry with no lost words marks the erased frame valid.
+     - serious
+     - FIFO entries are read and discarded during MBIST, and only an update whose START entry was read after MBIST can set the frame valid.
+     - mbist run

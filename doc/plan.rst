@@ -1,0 +1,723 @@
+====================
+Lemongrass-TCON plan
+====================
+
+Lemongrass-TCON is a Panel Replay timing controller for 320x240 RGB565 eDP panels, built as a complete IHP SG13G2 chip with pad ring, seal ring and fill.
+An eDP receiver PHY on the west side delivers three decoded link symbols per LCLK cycle.
+The chip writes the update rectangles it receives into a frame memory of ten 2048x64 single-port SRAMs and refreshes the panel on the east side by itself, with the vertical blank stretched for refresh rates from 30 to 100 Hz.
+A 10 MHz register ring on RCLK, shared with the PHY, configures the chip and reads its status.
+The core runs at 85 MHz and holds about 31,000 standard cells besides the macros.
+The behaviour at the pins and registers is specified in Lemongrass-TCON interface.
+
+Level and names
+===============
+
+The chip is implemented flat as one level.
+Signals are limited to Metal1 to Metal5 and the macros block Metal1 to Metal4, so a hardened partition over the SRAM field would leave no routing across it.
+A flat level also lets one clock tree balance the SRAM clock pins against their capture flops.
+Because there is no hierarchy, the whole static IR-drop budget of 3% belongs to this level, and flat timing is the timing of this level.
+
+.. list-table:: Names
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Level, top module
+     - ``lemongrass_tcon`` (pad ring and one instance ``u_core``)
+   * - Sign-off configuration
+     - ``signoff/lemongrass_tcon.toml``
+   * - Core module (no pads)
+     - ``tcon_core``
+   * - Clocks
+     - ``CLK`` (core, 85 MHz), ``LCLK`` (link, 90 MHz), ``RCLK`` (ring, 10 MHz), ``PCLK`` (generated, CLK/8, on the PCLK output port)
+   * - Modes
+     - ``func``, ``mbist``, ``shift``
+   * - Bench figures
+     - ``update_latency_cycles``, ``scanout_latency_cycles``, ``mbist_cycles``, ``burst_cycles_per_word``
+   * - Macro instances
+     - ``u_core/u_frame_memory/g_band[B].u_macro/u_sram`` for band B = 0 to 9
+   * - Parameter
+     - ``BIST_ENGINES`` of ``tcon_core`` (5 planned, 5 to 10 accepted)
+
+Pads and die size
+=================
+
+The chip has 73 pads.
+Each side carries one core supply pair (``VDD``, ``VSS``) and one I/O supply pair (``IOVDD``, ``IOVSS``), which makes 16 supply pads.
+The south signal pads sit at the two ends of the south side, below the west and east strips, because the south macro row covers the middle of the core's south edge.
+
+.. list-table:: Pads by side
+   :header-rows: 1
+
+   * - Side
+     - Signal pads
+     - Pad cells
+     - Pads
+   * - West
+     - ``LCLK``, ``LINK_SYM[26:0]``, ``LINK_LOCK``
+     - ``sg13g2_IOPadIn``
+     - 29 + 4 = 33
+   * - East
+     - ``PCLK``, ``PIX[15:0]``, ``DE``, ``HSYNC``, ``VSYNC``
+     - ``sg13g2_IOPadOut30mA`` (10 pF each)
+     - 20 + 4 = 24
+   * - South
+     - ``CLK``, ``RST_N``, ``TEST_MODE``, ``SCAN_EN`` at the west end, ``RCLK``, ``RING_IN``, ``RING_OUT``, ``IRQ`` at the east end
+     - ``sg13g2_IOPadIn``, ``sg13g2_IOPadOut30mA`` for ``RING_OUT`` and ``IRQ``
+     - 8 + 4 = 12
+   * - North
+     - none
+     -
+     - 4
+
+The die size follows from the larger of two bounds, 52% utilization and the length of the west pad row.
+The floorplan script computes both from the sizes of the pads, corners, bond pads and rings that it finds by query, not from typed constants.
+The sizes it finds are listed below.
+
+.. list-table:: Sizes used for the die
+   :header-rows: 1
+
+   * - Object
+     - Size
+   * - Pad cell (signal and supply)
+     - 80 x 180 um
+   * - Corner cell ``sg13g2_Corner``
+     - 180 x 180 um
+   * - Bond pad
+     - 70 x 70 um
+   * - Seal ring offset
+     - 70 um
+   * - Core ring
+     - about 17 um
+   * - Macro ``RM_IHPSG13_1P_2048x64_c2_bm_bist``
+     - 784.48 x 626.7 um
+
+The ten macros take 10 x 784.48 x 626.7 um = 4.92 mm2.
+The standard cells are estimated at 0.85 mm2 after scan insertion, clock tree and repair, from about 31,000 cells of which a sixth (about 5,200) are scan flops of 64 to 69 um2, so cells and macros take 5.77 mm2.
+At 52% utilization the core is 5.77 / 0.52 = 11.09 mm2, which is a square of 3.33 mm.
+Each side of the die adds the seal ring offset, the bond pad, the pad cell and the core ring, 70 + 70 + 180 + 17 = 337 um, so the die is 3.33 + 2 x 0.337 = 4.00 mm square.
+
+The west pad row needs 33 x 80 um = 2640 um of pads, two corners of 180 um and the seal ring offset and bond pad of 140 um at each end, which is 2640 + 360 + 280 = 3280 um.
+A die of 3.28 mm would hold a core of only 2.61 mm, at 85% utilization, so utilization sets the size.
+The west row then has 4004 - 3280 = 724 um of pad filler, room for nine more pads.
+Utilization is counted as standard cells and macros over the core area, without fill or filler cells.
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Logic
+   * - ``CLK``
+     - south-west pad, 85 MHz oscillator
+     - 11.765 ns
+     - frame memory, MBIST, refresh timing, scanout, core status, the CLK side of the crossings
+   * - ``LCLK``
+     - west pad, forwarded by the PHY
+     - 11.111 ns
+     - ``link_rx``, ``update_packer``, write side of ``update_fifo``
+   * - ``RCLK``
+     - south-east pad, shared with the PHY
+     - 100 ns
+     - ``reg_ring``
+   * - ``PCLK``
+     - generated from CLK by the divider in the core reset sequencer
+     - 94.12 ns
+     - leaves through the PCLK pad, clocks the panel
+
+The three input clocks are asynchronous to each other.
+LCLK stops while the link sleeps, never sooner than 32 cycles (356 ns) after the last symbol, so the link pipeline must deliver all it holds within 32 LCLK cycles.
+Everything that the ring reads is therefore held in the CLK or RCLK domain.
+
+PCLK and the east outputs
+-------------------------
+
+The PCLK divider counts CLK phases 0 to 7, and PCLK is high during phases 0 to 3.
+The east output registers (``PIX``, ``DE``, ``HSYNC``, ``VSYNC``) are CLK flops that load only at the edge that starts phase 2, which is 2 x 11.765 = 23.53 ns after the edge that raises PCLK.
+The PCLK pad and the east output pads are the same cell with the same 10 pF load, so their delays cancel to first order.
+
+.. list-table:: East output window
+   :header-rows: 1
+
+   * - Check
+     - Panel needs
+     - Available
+     - Margin
+   * - Setup to the next PCLK rise
+     - 40 ns
+     - 94.12 - 23.53 = 70.59 ns
+     - 30.6 ns
+   * - Hold after the PCLK rise
+     - 10 ns
+     - 23.53 ns
+     - 13.5 ns
+
+The margins are reduced only by the difference between the PCLK path and the data path (register clock arrival, clock-to-output and pad delay).
+PCLK is a generated clock on the PCLK output port, and the outputs carry output delays of 40 ns (maximum) and -10 ns (minimum) against it at the pin.
+Because the registers load only on phase 2, the paths from CLK to PCLK carry a multicycle of 6 for setup and 7 for hold, both counted on the launch clock.
+Setup is then checked from a phase 2 launch to the next PCLK rise, and hold from the following phase 2 launch back to that rise.
+The testbench checks at the pins that the east outputs change only at that edge.
+
+Modes and constraints
+=====================
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Pins
+     - Clocks
+     - Use
+   * - ``func``
+     - TEST_MODE 0, SCAN_EN 0
+     - CLK 11.765 ns, LCLK 11.111 ns, RCLK 100 ns, PCLK 94.12 ns
+     - normal operation
+   * - ``mbist``
+     - TEST_MODE 0, SCAN_EN 0, BIST started over the ring
+     - as func
+     - macros on their BIST ports at 85 MHz
+   * - ``shift``
+     - TEST_MODE 1, SCAN_EN free
+     - CLK 50 ns only
+     - scan shift and capture at 20 MHz
+
+The constraints are written per mode and arranged by clock and interface.
+
+In ``func`` the case analysis holds TEST_MODE and SCAN_EN at 0, so the clock muxes select LCLK and RCLK and the reset synchronizers are in use.
+The ports are constrained as the interface states (Lemongrass-TCON interface, Ports).
+``LINK_SYM`` and ``LINK_LOCK`` arrive 1.0 to 4.4 ns after LCLK at the pin.
+``RING_IN``, ``RING_OUT`` and ``IRQ`` are constrained at 45 ns against RCLK.
+The east outputs are constrained against PCLK as described above.
+Every port is driven and loaded as the specification's limits state (``sg13g2_buf_4``, 10 pF).
+
+The clock domains meet only at synchronizers and handshakes.
+Every crossing carries ``set_max_delay 11.1 -ignore_clock_latency`` with ``set_false_path -hold``, and no clock groups are declared between the domains.
+The bound of 11.1 ns is one LCLK period, the shorter of the two periods at the update FIFO, so the bits of a Gray pointer arrive within one period of each other.
+``RST_N`` is an asynchronous input with the same kind of bound to the reset synchronizers.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Method
+   * - Update FIFO entries
+     - LCLK, CLK
+     - Gray pointers through two-flop synchronizers (``gray_sync`` or ``bit_sync``), storage read only after the pointer has crossed
+   * - FIFO release (``write_open``)
+     - CLK, LCLK
+     - ``bit_sync``
+   * - Configuration (``timing_config_t``, count clear, BIST start)
+     - RCLK, CLK
+     - four-phase handshake
+   * - Status (status bits, CRCs, counters, BIST results, interrupt events)
+     - CLK, RCLK
+     - four-phase handshake
+   * - Link settings (``LINK_CTRL.DESCRAMBLE``)
+     - RCLK, LCLK
+     - ``bit_sync``
+   * - Soft resets
+     - RCLK, CLK and LCLK
+     - asynchronous assertion, release through ``reset_sync``
+
+The ``mbist`` mode uses the functional clocks, port budgets and exceptions.
+It is a separate mode because its activity (all engines running) differs from the update burst, not because its paths differ.
+The BIST paths from the engines to the ``A_BIST_*`` pins and from the capture registers to the comparators are single-cycle CLK paths in both modes.
+
+In ``shift`` the case analysis holds TEST_MODE at 1 and RST_N at 1, which fixes the clock muxes on CLK and bypasses the reset synchronizers.
+Only CLK is defined, at 50 ns.
+SCAN_EN is left free, so both the shift paths and the capture paths are timed, including the capture paths between flops that belong to different domains in functional operation.
+The scan inputs ``LINK_SYM[5:0]`` and scan outputs ``PIX[5:0]`` carry an input and an output delay of 10 ns against CLK.
+The reason for leaving SCAN_EN free is given in Lemongrass-TCON design review, DR12.
+
+Resets
+======
+
+Each domain has a reset of its own, asserted asynchronously by ``RST_N`` low or by the domain's soft reset and released through a ``reset_sync`` of two flops on the domain's clock.
+Under TEST_MODE the output of each ``reset_sync`` is ``RST_N`` itself, taken through a mux in the wrapper, and the soft resets have no effect, so that shifting cannot reset the chains.
+No port accepts a transfer while the logic behind it is in reset.
+The link input drops symbols, the FIFO write side drops and counts words, and the ring forwards frames unchanged.
+
+The core soft reset is applied and released by the core reset sequencer at the edge that starts phase 4 (a falling edge of PCLK), and PCLK is held at 0 at the pad while the core is in reset, so the panel sees no short PCLK pulse.
+The sequencer is reset only by ``RST_N``.
+After a chip reset it keeps the core in reset until the next phase 4, so PCLK starts with a full high phase four CLK cycles after the release.
+
+Both pointers of the update FIFO reset when either side is reset, because pointers reset on one side only would replay or tear entries.
+The write side reset is fed from the link reset or the core reset, and the read side reset from the core reset or the link reset, each through a ``reset_sync`` on that side.
+The write side stays closed until the read side's release has been synchronized back.
+
+The soft reset of the ring is a pulse of 16 RCLK cycles from a counter that only ``RST_N`` clears.
+A ring register that resets the ring would otherwise clear itself within the reset tree's insertion delay, or stay set with no way to clear it.
+
+.. list-table:: What a reset of one domain does
+   :header-rows: 1
+
+   * - Reset
+     - Domain reset
+     - CLK domain
+     - LCLK domain
+     - RCLK domain
+   * - Chip (``RST_N`` low)
+     - every domain
+     - reset
+     - reset
+     - reset, ``RING_OUT`` at 0, ring soft-reset counter cleared
+   * - Core (``CTRL.CORE_RESET``)
+     - CLK
+     - scanout timing, counters, status, ``FRAME_VALID`` and BIST results cleared, PCLK and east outputs at 0, FIFO read side reset, timing restarts at the first line of a vertical blank
+     - receiver and packer keep running, FIFO write side reset and closed until the core's release has crossed back, words meanwhile dropped and counted in the next END or STATUS entry, the update in flight cannot complete because its START entry is lost
+     - ring registers kept, status copies follow the cleared values within 16 RCLK cycles, the configuration handshake reloads the core's copy after the release
+   * - Link (``CTRL.LINK_RESET``)
+     - LCLK
+     - frame memory, scanout and ``FRAME_VALID`` kept, FIFO read side reset, the update left open is counted once in ``FRAMING_ERRORS`` when the next START entry is read
+     - receiver, packer and FIFO write side reset, symbols ignored until the release, link counts not yet sent are lost
+     - ring registers kept, ``LINK_CTRL`` sampled again once LCLK runs
+   * - Ring (``CTRL.RING_RESET``)
+     - RCLK, 16-cycle pulse
+     - nothing reset, timing defaults reach the core within 16 RCLK cycles and apply at the next frame start, a held core reset is released at the next phase 4
+     - nothing reset, a held link reset is released, ``DESCRAMBLE`` returns to 1
+     - all ring registers at their reset values, ``IRQ`` low, frames pass unchanged during the pulse
+
+The handshakes are four-phase and level based, so a reset of one side either completes or repeats the transfer in flight, and none waits for an acknowledge that cannot come.
+The first symbol after the link's release and the first ring frame after the ring's release are served.
+After the core's release the FIFO write side reopens within 2 CLK and 3 LCLK cycles, about 57 ns.
+An update whose packet start arrives in the first LCLK cycle after the release is written in full, because its START entry cannot reach the FIFO sooner than eight LCLK cycles (89 ns) later, three for the header and five for the link pipeline.
+
+Units
+=====
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``link_rx``
+     - LCLK
+     - three symbols per clock, descrambling, fill removal, Panel Replay packets (update rectangle, early-transport lead) with header ECC, clipping to 320x240
+   * - ``update_packer``
+     - LCLK
+     - four pixels per 64-bit word with a 4-bit pixel mask, band and word address, CRC-16 per colour, START, WORD, END and STATUS entries
+   * - ``update_fifo``
+     - LCLK to CLK
+     - asynchronous FIFO of 16 entries with Gray pointers and a read register
+   * - ``frame_memory``
+     - CLK
+     - ten macro wrappers, write bus, read-priority arbitration per macro, DOUT capture registers, channel mux, frame-valid state
+   * - ``refresh_timing``
+     - CLK
+     - line and frame counters, ``DE``, ``HSYNC``, ``VSYNC``, stretched vertical blank, frame start requests, early transport
+   * - ``scanout``
+     - CLK
+     - read address generation, pixel select, east output registers
+   * - core reset sequencer
+     - CLK
+     - PCLK divider, core soft reset on the PCLK phase boundary
+   * - ``mbist``
+     - CLK
+     - ``BIST_ENGINES`` March C- engines on the macros' BIST ports
+   * - ``reg_ring``
+     - RCLK
+     - ring frame path, registers, ``IRQ``, crossings to CLK and LCLK
+   * - ``core_status``
+     - CLK
+     - status counters
+
+Frame memory
+============
+
+The frame is held in ten bands of 24 lines, one macro each.
+Line ``y`` lives in band ``y / 24`` at word ``(y mod 24) * 80 + x / 4``, so words 0 to 1919 hold pixels and words 1920 to 2047 are unused but tested.
+The bands hold 10 x 1920 x 64 = 1,228,800 of the 1,310,720 bits.
+A word holds four pixels, pixel ``x mod 4`` in bits ``16 * (x mod 4) + 15`` down to ``16 * (x mod 4)``.
+Partial words at the edges of a rectangle are written with the macro's bit mask, which the 4-bit pixel mask of the word expands to 16 mask bits per pixel.
+
+Every macro has a wrapper ``frame_sram`` with ``A_DLY`` tied high and ``A_BIST_BM`` tied to all ones.
+The flops that drive the macro's functional pins (the per-macro input register) and the flops that capture ``A_DOUT`` stand at the macro's pin edge with no logic between them and the pins.
+The same capture registers feed the BIST comparators one cycle later, so no BIST cell stands between a macro's functional pins and the flops that drive and capture them.
+The engines drive only the ``A_BIST_*`` pins.
+
+A write that meets a scanout read on the same macro in the same cycle waits one cycle, and the FIFO read register stalls for that cycle, because the scanout latency is fixed.
+Writes to other macros proceed.
+
+Pipelines and budgets
+=====================
+
+Update write
+------------
+
+The specification's limit is 14 core cycles from the capture of the last symbol to the word in memory, FIFO included, without contention.
+
+.. list-table:: Update write budget
+   :header-rows: 1
+
+   * - Stage
+     - Clock
+     - Core cycles
+   * - Capture, descramble, fill removal and parse, pack, FIFO write (five stages)
+     - LCLK
+     - 5 x 11.111 ns = 55.6 ns = 4.7
+   * - Write pointer synchronizer (two flops and up to one cycle of phase)
+     - CLK
+     - up to 3
+   * - FIFO read register
+     - CLK
+     - 1
+   * - Per-macro input register
+     - CLK
+     - 1
+   * - Macro write edge
+     - CLK
+     - 1
+   * - Total
+     -
+     - 10.7, about 11, 3 in hand
+
+Scanout
+-------
+
+Scanout takes exactly 7 core cycles, counted as CLK edges from the load of the read address register to the load of the east output register.
+
+.. list-table:: Scanout edges
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - read address register
+     - east strip
+   * - 1
+     - per-macro input register (address and arbitration)
+     - beside the macro
+   * - 2
+     - macro read edge
+     - macro
+   * - 3
+     - DOUT capture register
+     - at the macro's pin edge
+   * - 4
+     - channel mux register
+     - east end of the channel
+   * - 5
+     - channel select register
+     - east strip
+   * - 6
+     - pixel select register
+     - east strip
+   * - 7
+     - east output register
+     - beside the east pads
+
+The east output register loads on phase 2, so the read address register loads on phase 3 of the preceding PCLK period.
+The pixel select register then loads the word's four pixels at edges 6, 14, 22 and 30, and the next read address follows 32 cycles after the last, one word per four pixels.
+
+SRAM read timing
+----------------
+
+The macro's clock-to-DOUT at the slow corner is 9.05 ns (datasheet, rising output), which is 9.50 ns with the 5% derate.
+With 0.35 ns of setup uncertainty, 11.765 - 0.35 - 9.50 = 1.91 ns remain, and about 1.8 ns after the capture flop's setup of about 0.1 ns.
+That remainder (an estimate from the macro's datasheet and Liberty views) must cover clock skew and the wire from ``A_DOUT`` to the capture flop.
+DOUT is therefore registered at the pin edge, and the macro's clock is planned to arrive a few hundred picoseconds before its capture flops' clock.
+The early macro clock is taken from the path into the macro, whose largest setup requirement at the slow corner is below 1 ns.
+
+Burst rate
+----------
+
+A word is four pixels of two bytes, eight symbols, which at three symbols per LCLK take 8 / 3 x 11.111 = 29.63 ns or 2.52 core cycles.
+Each line of a rectangle adds six to sixteen framing symbols, so a full line of 640 data symbols gives (640 + 16) / 80 = 8.2 symbols per word, 2.58 core cycles at most, and 2.54 with the minimum framing of six.
+The goal on ``burst_cycles_per_word`` is 2.6.
+Packet headers and the EU symbol add 11 symbols to an update of 19,200 words, which changes the figure by less than 0.001.
+With the longest framing the margin to the goal is below 1%, so the workload run must drive LCLK and CLK at their nominal periods.
+
+FIFO depth
+----------
+
+The write port of the frame memory takes one word per core cycle, less one cycle in 32 when scanout reads the same macro, so it drains at least 31 words in 32 cycles (0.97 per cycle).
+The fastest arrival that the line framing allows is a two-pixel column at x = 3, whose pixels fall into two words.
+Each line is then two one-pixel words in 4 data and 6 framing symbols, 10 symbols or 3.33 LCLK cycles, which is one word per 18.5 ns or 1.57 core cycles (0.64 per cycle).
+The FIFO therefore does not fill in steady state, and its depth is set by the entries that the writer counts as occupied while a pointer makes its round trip.
+
+.. list-table:: Pointer round trip
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Write pointer to the CLK side (up to 3 CLK)
+     - 35.3 ns
+   * - FIFO read register loads, read pointer advances (1 CLK)
+     - 11.8 ns
+   * - Stall for a scanout read on the same macro (1 CLK)
+     - 11.8 ns
+   * - Read pointer to the LCLK side (up to 3 LCLK)
+     - 33.3 ns
+   * - Writer's free count registered (1 LCLK)
+     - 11.1 ns
+   * - Round trip
+     - 103.3 ns, 9.3 LCLK cycles
+
+The round trip is shorter than ten LCLK cycles, in which the narrow column delivers three lines, six words.
+Two entries are reserved for END and STATUS entries, which are not dropped, so eight entries are needed with no margin at all.
+Gray pointers need a power of two, and the FIFO has 16 entries, which leaves seven spare.
+Words that find fewer than three free entries, or a closed write side, are dropped and counted in ``LOST_WORDS``.
+A source that breaks the framing rules can overflow the FIFO, and the lost words are counted and flagged.
+
+MBIST time
+----------
+
+March C- makes ten operations per word, 10 x 2048 = 20,480 cycles per macro at one operation per cycle.
+Engine ``e`` of ``E`` tests bands ``floor(e * 10 / E)`` to ``floor((e + 1) * 10 / E) - 1`` in turn.
+With five engines each tests two macros, 40,960 cycles, and the guard cycles (see `Memory BIST`_) add about ten, so the limit of 42,000 leaves about 1,000 cycles in hand.
+Measured at the pins, from the ring write of ``BIST_CTRL.START`` to ``IRQ``, the two ring crossings add up to 16 RCLK cycles each (2 x 136 core cycles), which gives about 41,250.
+Any value of ``BIST_ENGINES`` from 5 to 9 leaves some engine with two macros and takes the same time, and only 10 engines halve it.
+
+Refresh timing
+==============
+
+A line is ``H_ACTIVE`` + ``H_BLANK`` = 320 + 80 = 400 PCLK cycles, 400 x 94.12 ns = 37.65 us with the default registers.
+
+.. list-table:: Frame lengths with the default registers
+   :header-rows: 1
+
+   * - Frame
+     - Lines
+     - Time
+     - Rate
+   * - Shortest (240 active + 25 minimum blank)
+     - 265
+     - 9.98 ms
+     - 100.2 Hz
+   * - Longest (``LONGEST_INTERVAL``)
+     - 885
+     - 33.32 ms
+     - 30.0 Hz
+
+The frame start rules, the pending request and early transport are specified in Lemongrass-TCON interface, Panel timing.
+``refresh_timing`` samples the timing registers at each frame start.
+Under early transport it raises the start request once the frame memory reports a written line at or beyond the rectangle's top line plus ``ET_MARGIN``, or when the update completes, whichever comes first.
+
+Floorplan
+=========
+
+The macros are 784.48 um wide and 626.7 um tall with all pins on one long edge, so each pin edge faces a west-east channel.
+Three macro columns take 3 x 784.48 = 2353 um of the 3330 um core width, leaving about 480 um for the west strip and about 500 um for the east strip.
+Four macro rows take 4 x 626.7 = 2507 um of the core height, leaving 823 um for channels A and B, about 410 um each between macro edges and about 370 um inside the 20 um halos.
+
+.. list-table:: Floorplan, north to south
+   :header-rows: 1
+
+   * - Region
+     - West column
+     - Middle column
+     - East column
+     - Content
+   * - Row 1 (north edge)
+     - band 0
+     - band 4
+     - band 2
+     - pins facing south into channel A
+   * - Channel A
+     - BIST engine 0
+     -
+     - BIST engine 1
+     - write-bus branch, per-macro input and DOUT capture registers of bands 0 to 4, channel mux register at the east end
+   * - Row 2
+     - band 1
+     - central area
+     - band 3
+     - pins facing north into channel A
+   * - Row 3
+     - band 6
+     - central area
+     - band 8
+     - pins facing south into channel B
+   * - Channel B
+     - BIST engine 3
+     -
+     - BIST engine 4
+     - as channel A for bands 5 to 9
+   * - Row 4 (south edge)
+     - band 7
+     - band 5
+     - band 9
+     - pins facing north into channel B
+
+Rows 2 and 3 are placed back to back.
+The central area is the middle column at the height of rows 2 and 3 (784 x 1253 um). It holds BIST engine 2, which tests bands 4 and 5 of the middle column, and the BIST control.
+The west strip holds ``link_rx``, ``update_packer`` and ``update_fifo`` next to the west pads.
+The east strip holds ``refresh_timing``, ``scanout``, the core reset sequencer with the PCLK divider, ``reg_ring`` and ``core_status`` next to the east pads.
+
+Data flows from west to east.
+The write bus leaves the FIFO read register in the west strip and enters both channels at their west ends.
+Read data leaves both channels at their east ends through the channel mux registers into the channel select register in the east strip.
+The scanout read address runs from the east strip into both channels.
+
+Macros and pins are placed by a script that finds them by name and computes their positions from the macro size, with halos that keep the channel mouths routable.
+The first placement trials decide the final channel heights.
+
+Power grid
+==========
+
+The core ring runs on TopMetal1 and TopMetal2 between the pads and the core and is fed by the four VDD and four VSS pads.
+The core grid uses Metal5, TopMetal1 and TopMetal2 above the Metal1 rails of the standard cells.
+Metal5 straps cross each macro to reach its ``VDD``, ``VDDARRAY`` and ``VSS`` pins on Metal4.
+
+The strap pitch is sized for a static drop of 3% of 1.2 V, 36 mV, on each rail in two workloads.
+The update burst loads the west strip and the write bus, and the MBIST run loads the macros.
+With five engines, five macros are accessed in each cycle during MBIST, at a mean of about 139 pJ per access (the macro's typical Liberty view, March C- with equal reads and writes), which is about 59 mW or 49 mA at 1.2 V (estimate).
+In the update burst one macro is written every 2.54 cycles and read every 32, about 5.5 mW (estimate).
+Ten engines would double the MBIST figure, and the grid is checked at the configured value.
+The analysis feeds the grid only at the pads.
+Sign-off checks the drop in the workload run, and a script of the project checks it with all BIST engines running.
+Another script of the project holds the current in the supply pads and straps to the kit's DC limits.
+
+Clock tree
+==========
+
+CLK enters at the south-west pad and is carried to the middle of the core, where its tree starts, so that the four quadrants are reached over equal distances.
+The tree keeps the fanout limit of 8, so about 5,200 flops (estimate) need five levels below the root, because four levels reach only 8^4 = 4096 sinks.
+
+Each band has a clock gate (``clock_gate``) that feeds the macro's ``A_CLK`` and ``A_BIST_CLK``, the band's per-macro input register and its DOUT capture register.
+It is open from the cycle in which a request for the band reaches the per-macro input register until the capture edge after the access, and throughout MBIST on the band.
+The macro clock pins are planned early against their capture flops, by a few hundred picoseconds, as described under `SRAM read timing`_.
+The link domain has a clock gate as well, and TEST_MODE drives the test enable of all gates.
+
+LCLK's tree stays in the west strip and RCLK's in the east strip.
+Each starts at a ``clock_mux`` that selects CLK under TEST_MODE, so that all scan flops shift on CLK.
+
+Scan
+====
+
+The design is fully scanned with six chains, from ``LINK_SYM[k]`` to ``PIX[k]`` for k = 0 to 5.
+Under TEST_MODE the six pixel outputs are switched to the chain ends.
+The chains hold all flops of the three domains, about 870 each (estimate), and their lengths differ by at most 5%, about 43 flops.
+They are stitched after placement from west to east, so each chain crosses the core once.
+
+A lockup latch (``sg13g2_dllrq_1``) joins two parts of a chain whose clocks come from different roots, which happens where a chain leaves the LCLK root in the west strip and where it enters or leaves the RCLK root in the east strip.
+No chain ends on the first stage of a synchronizer.
+
+In shift mode TEST_MODE = 1 fixes the clock muxes and the reset bypass, and the soft resets are disabled.
+Capture paths between the former domains are timed with SCAN_EN left free, as described under `Modes and constraints`_.
+The macro contents are undefined after scan test, because the per-macro input registers and the BIST pins take chain values during shift.
+
+Memory BIST
+===========
+
+With ``BIST_ENGINES`` = 5, engine ``e`` tests bands ``2e`` and ``2e + 1``.
+Engines 0 and 1 sit in channel A, engines 3 and 4 in channel B and engine 2 in the central area.
+All engines start together from one ring command (``BIST_CTRL.START``) and run March C- on their macros in turn, one operation per cycle.
+The data pin of each band is one bit replicated to 64, and the comparators read the DOUT capture registers one cycle after they load.
+
+The macro forbids any access in the cycle before and after ``A_BIST_EN`` changes, so the start follows a fixed sequence:
+
+1. Scanout stops issuing reads, and the FIFO read side stops writing the macros.
+   FIFO entries are still read and discarded, and their words are counted in ``LOST_WORDS``.
+2. ``A_BIST_EN`` rises on all ten macros together once the functional ``A_MEN`` inputs of all macros have been low for a cycle.
+3. After one idle cycle the engines run.
+4. After the last compare and one idle cycle, ``A_BIST_EN`` falls on all macros together.
+5. Functional access resumes two cycles later.
+
+Because ``A_BIST_EN`` changes only twice, the guard cycles are paid once, about ten cycles in all.
+March C- leaves every word at zero, so ``FRAME_VALID`` is cleared and scanout sends black until a whole-frame update completes.
+Only an update whose START entry was read after MBIST can set the frame valid, so the tail of an update held in the FIFO never marks an erased frame valid.
+During MBIST the panel timing continues with ``PIX`` at 0.
+Pass or fail per macro and the done and busy bits are read over the ring (Lemongrass-TCON interface, Memory test), and done raises ``IRQ_STATUS.BIST_DONE``.
+
+Protocol models
+===============
+
+The write and scanout ordering of the frame memory, with early transport and the per-macro arbitration, is model-checked in Murphi before its RTL is written.
+The models, what they leave out, what they found and the decisions they forced are described in doc/model.rst.
+``make model`` runs them outside CI, and each counterexample becomes a case of the testbench.
+
+Verification
+============
+
+The self-checking testbench ``tb/tcon_tb.sv`` is written from this document and the interface by an author other than the RTL's, against a reference model.
+It drives the chip only at its pins, has at most twelve runs selected by plusargs, and takes less than 40 s for all of them.
+Its workload run sends a sustained whole-frame update at the full link rate and gives the activity for power.
+The runs print the figures below, which the specification's goals hold.
+
+.. list-table:: Bench figures
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Planned
+   * - ``update_latency_cycles``
+     - at most 14
+     - about 11
+   * - ``scanout_latency_cycles``
+     - 7
+     - 7
+   * - ``mbist_cycles``
+     - at most 42,000
+     - about 40,970, up to 41,250 at the pins
+   * - ``burst_cycles_per_word``
+     - at most 2.6
+     - 2.54 with minimum framing
+
+Between them the runs must cover the following.
+
+.. list-table:: Coverage of the runs
+   :header-rows: 1
+
+   * - Behaviour
+     - Checked
+   * - Sustained whole-frame update, figures, frame contents, east output phase at the pins
+     - workload run
+   * - One- and two-pixel columns over a full band at the full link rate with minimum framing, and a source that breaks the framing
+     - narrow-column run, frame contents and ``LOST_WORDS``
+   * - Rectangles that cross the right and bottom edges
+     - clipping run, ``CLIPPED`` and frame contents
+   * - Corrected and uncorrectable headers, every framing error, STATUS entries before the link sleeps
+     - link-error run
+   * - LCLK stopped 32 cycles after an update, then all status registers read over the ring
+     - link-sleep run
+   * - Frame start on completion, at the longest interval, on the same line boundary, and a completion during an active frame
+     - refresh run
+   * - Early transport and its completion rule
+     - early-transport run
+   * - Each reset alone in mid-traffic, with an access in the first cycle after it ends
+     - core-reset, link-reset and ring-reset runs
+   * - MBIST during scanout and an update burst, a planted macro fault, the frame after MBIST
+     - mbist run, with an assertion in each macro wrapper that no access meets an ``A_BIST_EN`` change
+
+The run list is kept with the testbench (see tests).
+
+Sign-off runs the testbench on RTL and on the netlists, with coverage and mutants.
+Scripts of the project add a scan shift simulation through all six chains on the final netlist with patterns that load ones and zeros into every flop, a four-state simulation in which no control output is unknown after reset, the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, chains, routing layers), the rule that no BIST cell stands at a macro's functional pins, the current in the supply pads and straps, and the IR drop in the MBIST workload.
+Measured results are kept in the run records and the README.
+
+Integration notes
+=================
+
+The pad list in bond order is generated from the placed pad ring and is delivered with the layout.
+
+.. list-table:: Board requirements
+   :header-rows: 1
+
+   * - Item
+     - Requirement
+   * - ``VDD``, ``VSS``
+     - 1.2 V core supply (1.08 to 1.32 V), all four pairs bonded, because the IR-drop analysis feeds the core ring from all pads
+   * - ``IOVDD``, ``IOVSS``
+     - 3.3 V I/O supply (3.0 to 3.6 V), all four pairs bonded
+   * - ``CLK``
+     - 85 MHz, running whenever the chip is out of reset
+   * - ``LCLK``
+     - 90 MHz from the PHY, may stop no sooner than 32 cycles after the last symbol, with ``LINK_SYM`` and ``LINK_LOCK`` changing 1.0 to 4.4 ns after its rising edge at the pin
+   * - ``RCLK``
+     - 10 MHz, shared with the PHY, asynchronous to CLK and LCLK
+   * - ``RST_N``
+     - active low, asserted asynchronously, needs no clock to assert, each domain leaves reset on its clock after it rises (the link domain only once LCLK runs)
+   * - ``TEST_MODE``, ``SCAN_EN``
+     - held low in operation
+   * - East outputs
+     - at most 10 pF each
+   * - Scan test
+     - TEST_MODE high, RST_N high, shift at up to 20 MHz on CLK, chains from ``LINK_SYM[5:0]`` to ``PIX[5:0]``, followed by a chip reset and a whole-frame update
