@@ -316,11 +316,17 @@ Early transport
 ---------------
 
 An update that follows an early-transport lead is written while it is shown.
-Its start request is set once the frame memory has written the first word of line ``Y + ET_MARGIN``, or when the update completes, whichever comes first.
+Its start request is set once the frame memory has written the first word of line ``Y + ET_MARGIN`` or of a later line, or when the update completes, whichever comes first.
+``ET_MARGIN`` is sampled when the update starts, and a value of 0 acts as 1.
 At the default timing a full line arrives over the link in about 2.4 us and is shown in 37.65 us, so scanout stays at least ``ET_MARGIN`` lines behind the writes.
-A configuration with much shorter lines, or a source that pauses inside an update, needs a larger margin.
-Every frame that starts after this request was set trails the writes and shows the whole update.
-The completion of an early-transport update therefore sets no request when a frame has started since its early-transport request was set, and sets the request as usual otherwise.
+
+A frame that starts while such an update is still being written, with its request set, trails the update.
+The update is then marked as trailed, and its completion sets no request, because the trailing frame already shows all of it.
+The mark belongs to that update alone and ends with it, so a normal update that follows is handled as usual.
+If scanout reaches a line of the rectangle that has not been written yet (the source paused inside the update), the mark is removed and the completion sets a request as usual, so the torn frame is followed by a whole one.
+
+While ``FRAME_VALID`` is clear there is no early transport.
+An update that follows a lead is then handled as a normal update, so the update that makes the frame valid is always followed by a frame that shows it.
 
 Meeting requests
 ================

@@ -631,7 +631,7 @@ Protocol models
 ===============
 
 The write and scanout ordering of the frame memory, with early transport and the per-macro arbitration, is model-checked in Murphi before its RTL is written.
-The models, what they leave out, what they found and the decisions they forced are described in doc/model.rst.
+The models, what they leave out, what they found and the decisions they forced are described in Frame memory protocol models.
 ``make model`` runs them outside CI, and each counterexample becomes a case of the testbench.
 
 Verification
