@@ -147,4 +147,24 @@ package tcon_pkg;
     et_margin: 8'd8
   };
 
+  // core status as copied to the ring
+  typedef struct packed {
+    logic frame_valid;
+    logic bist_busy;
+    logic active;
+    logic pending;
+    logic bist_done;
+    logic [9:0] bist_fail;
+    logic [15:0] crc_r;
+    logic [15:0] crc_g;
+    logic [15:0] crc_b;
+    logic [15:0] update_count;
+    logic [15:0] frame_count;
+    logic [15:0] ecc_corrected;
+    logic [15:0] header_errors;
+    logic [15:0] framing_errors;
+    logic [15:0] lost_words;
+    logic [15:0] clipped;
+  } core_status_t;
+
 endpackage

@@ -1,0 +1,22 @@
+SIGNOFF_CONFIG := signoff/lemongrass_tcon.toml
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: all ci bench model early signoff clean
+
+all: place
+
+-include flow/Makefile.inc
+
+# sign-off checks that need only the sources
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/bench
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/flow build/signoff build/ci

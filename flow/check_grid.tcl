@@ -1,0 +1,2 @@
+source $::env(FLOW_DIR)/checks.tcl
+check_supplies

@@ -1,0 +1,3 @@
+source $::env(FLOW_DIR)/checks.tcl
+check_macros
+check_supplies global_place

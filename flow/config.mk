@@ -1,0 +1,73 @@
+export DESIGN_NAME = lemongrass_tcon
+export PLATFORM = ihp-sg13g2
+export WORK_HOME ?= build/flow
+export NUM_CORES ?= 8
+export SKIP_REPORT_METRICS = 1
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR := $(abspath $(FLOW_DIR)/..)
+export FLOW_DIR REPO_DIR
+
+# sources
+export VERILOG_FILES ?= $(sort $(wildcard $(REPO_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(REPO_DIR)/constraints/func.sdc
+export CONSTRAINTS_DIR = $(REPO_DIR)/constraints
+export ABC_CLOCK_PERIOD_IN_PS = 11765
+
+# memories and pads
+SRAM = RM_IHPSG13_1P_2048x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export CORNERS = slow fast
+SRAM_LIB_DIR = $(REPO_DIR)/$(WORK_HOME)/platform
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                        $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(SRAM_LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+
+# synthesis
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# floorplan
+# the stock floorplan step needs a first size, which floorplan.tcl replaces with the die it derives
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 1
+export UTILIZATION_TARGET = 0.52
+# cell area grew 1.29 times from synthesis to placement (scan and buffering), and the tree and timing repair add about a tenth
+export AREA_GROWTH = 1.42
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export CORE_RING_WIDTH = 5.0
+export CORE_RING_SPACING = 2.0
+export CORE_RING_OFFSET = 4.5
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_HALO_UM = 20
+export MACRO_PLACE_HALO = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/macro_halo.tcl
+export WEST_STRIP_UM = 480
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
+
+# placement
+export DONT_BUFFER_PORTS = 1
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/check_resize.tcl
+
+# clock tree
+# the cells' fanout limit of 8 holds on clock nets too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100

@@ -1,0 +1,2506 @@
+`timescale 1ns/1ps
+
+import tcon_model::*;
+
+interface tcon_pins;
+  logic CLK = 1'b0;
+  logic LCLK = 1'b0;
+  logic RCLK = 1'b0;
+  logic [26:0] LINK_SYM = {3{SYMBOL_FILL}};
+  logic LINK_LOCK = 1'b0;
+  logic RST_N = 1'b0;
+  logic TEST_MODE = 1'b0;
+  logic SCAN_EN = 1'b0;
+  logic RING_IN = 1'b0;
+  wire RING_OUT;
+  wire IRQ;
+  wire PCLK;
+  wire [15:0] PIX;
+  wire DE;
+  wire HSYNC;
+  wire VSYNC;
+endinterface
+
+class tcon_bench extends tcon_reference;
+
+  virtual tcon_pins pins;
+
+  function new(virtual tcon_pins bench_pins);
+    pins = bench_pins;
+  endfunction
+  real clk_period = 11.765;
+  string test_name = "workload";
+  bit lclk_running = 1'b1;
+  event lclk_wake;
+
+  function void link_go();
+    lclk_running = 1'b1;
+    ->lclk_wake;
+  endfunction
+
+  // clocks
+  task clk_generator();
+    real high;
+    real low;
+    high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
+    low = clk_period - high;
+    forever begin
+      #(low) pins.CLK = 1'b1;
+      #(high) pins.CLK = 1'b0;
+    end
+  endtask
+
+  task lclk_generator();
+    #3.3;
+    forever begin
+      while (!lclk_running)
+        @(lclk_wake);
+      pins.LCLK = 1'b1;
+      #5.556;
+      pins.LCLK = 1'b0;
+      #5.555;
+    end
+  endtask
+
+  task rclk_generator();
+    #7.0;
+    forever begin
+      pins.RCLK = 1'b1;
+      #50.0;
+      pins.RCLK = 1'b0;
+      #50.0;
+    end
+  endtask
+
+  localparam real LCLK_PERIOD = 11.111;
+  localparam real RCLK_PERIOD = 100.0;
+
+  // register map
+  localparam bit [7:0] REG_CHIP_ID = 8'h00;
+  localparam bit [7:0] REG_CTRL = 8'h01;
+  localparam bit [7:0] REG_IRQ_STATUS = 8'h02;
+  localparam bit [7:0] REG_IRQ_ENABLE = 8'h03;
+  localparam bit [7:0] REG_H_ACTIVE = 8'h04;
+  localparam bit [7:0] REG_H_BLANK = 8'h05;
+  localparam bit [7:0] REG_H_SYNC_START = 8'h06;
+  localparam bit [7:0] REG_H_SYNC_WIDTH = 8'h07;
+  localparam bit [7:0] REG_V_ACTIVE = 8'h08;
+  localparam bit [7:0] REG_V_BLANK_MIN = 8'h09;
+  localparam bit [7:0] REG_V_SYNC_START = 8'h0A;
+  localparam bit [7:0] REG_V_SYNC_WIDTH = 8'h0B;
+  localparam bit [7:0] REG_LONGEST = 8'h0C;
+  localparam bit [7:0] REG_ET_MARGIN = 8'h0D;
+  localparam bit [7:0] REG_LINK_CTRL = 8'h0E;
+  localparam bit [7:0] REG_STATUS = 8'h10;
+  localparam bit [7:0] REG_CRC_R = 8'h11;
+  localparam bit [7:0] REG_CRC_G = 8'h12;
+  localparam bit [7:0] REG_CRC_B = 8'h13;
+  localparam bit [7:0] REG_UPDATE_COUNT = 8'h14;
+  localparam bit [7:0] REG_FRAME_COUNT = 8'h15;
+  localparam bit [7:0] REG_ECC_CORRECTED = 8'h16;
+  localparam bit [7:0] REG_HEADER_ERRORS = 8'h17;
+  localparam bit [7:0] REG_FRAMING_ERRORS = 8'h18;
+  localparam bit [7:0] REG_LOST_WORDS = 8'h19;
+  localparam bit [7:0] REG_CLIPPED = 8'h1A;
+  localparam bit [7:0] REG_BIST_CTRL = 8'h20;
+  localparam bit [7:0] REG_BIST_STATUS = 8'h21;
+  localparam bit [7:0] REG_BIST_FAIL = 8'h22;
+
+  localparam int IRQ_UPDATE_DONE = 0;
+  localparam int IRQ_FRAME_START = 1;
+  localparam int IRQ_LINK_ERROR = 2;
+  localparam int IRQ_BIST_DONE = 3;
+  localparam int IRQ_FRAME_VALID = 4;
+
+  typedef struct {
+    int h_active;
+    int h_blank;
+    int h_sync_start;
+    int h_sync_width;
+    int v_active;
+    int v_blank_min;
+    int v_sync_start;
+    int v_sync_width;
+    int longest;
+  } timing_t;
+
+
+  // reporting
+  int errors = 0;
+  int notes = 0;
+
+  function void fail(input string text);
+    errors++;
+    if (errors <= 40)
+      $display("%t ERROR %s", $realtime, text);
+  endfunction
+
+  function void note(input string text);
+    $display("%t note: %s", $realtime, text);
+  endfunction
+
+  function realtime cycles(input real count);
+    return count * clk_period;
+  endfunction
+
+  // tolerances, in core cycles unless named otherwise
+  localparam real DECISION_LEAD = 100.0;
+  localparam real REQUEST_LATENCY = 150.0;
+  localparam real VALID_LATENCY = 150.0;
+  localparam real STORE_WINDOW = 200.0;
+  localparam real RING_SETTLE_NS = 3600.0;
+
+  // model state
+  bit [15:0] ring_register[256];
+  bit [15:0] ring_reset_value[256];
+  int model_update_count;
+  int model_ecc_corrected;
+  int model_header_errors;
+  int model_framing_errors;
+  int model_framing_extra;
+  int model_lost_min;
+  int model_lost_max;
+  int model_clipped;
+  bit [15:0] model_crc[3];
+  bit model_crc_known;
+  int frame_starts;
+  realtime frame_start_times[$];
+  realtime packet_time[int];
+  int update_lost_min[int];
+  int update_lost_max[int];
+
+  // core disruptions (core reset, MBIST, chip reset), as windows on the capture time
+  realtime disrupt_start_min = -1.0e9;
+  realtime disrupt_start_max = -1.0e9;
+  realtime disrupt_end_min = -1.0e9;
+  realtime disrupt_end_max = -1.0e9;
+  realtime link_hold_start = 1.0e12;
+  realtime link_hold_end = 1.0e12;
+  int words_seen[int];
+  bit bist_running = 1'b0;
+  bit bist_cleared = 1'b0;
+
+  // frame-valid state and its last transition
+  int valid_state = 0;
+  int valid_previous = 0;
+  realtime valid_change_min = -1.0e9;
+  realtime valid_change_max = -1.0e9;
+
+  // frame start requests
+  typedef struct {
+    realtime earliest;
+    realtime latest;
+    bit maybe;
+  } request_t;
+  request_t requests[$];
+
+  // early transport
+  realtime et_early_ns[int];
+  realtime et_late_ns[int];
+  bit et_target_armed = 1'b0;
+  realtime et_target_request = 1.0e12;
+
+  // interrupt bits: latest event and latest clear
+  realtime irq_event_ns[5];
+  realtime irq_clear_ns[5];
+
+  // display timing as written and as applied at frame starts
+  timing_t timing_before;
+  timing_t timing_after;
+  realtime timing_write_first = -1.0e9;
+  realtime timing_settle = -1.0e9;
+
+  function timing_t default_timing();
+    timing_t timing;
+    timing.h_active = 320;
+    timing.h_blank = 80;
+    timing.h_sync_start = 8;
+    timing.h_sync_width = 32;
+    timing.v_active = 240;
+    timing.v_blank_min = 25;
+    timing.v_sync_start = 2;
+    timing.v_sync_width = 4;
+    timing.longest = 885;
+    return timing;
+  endfunction
+
+  function timing_t make_timing(input int h_active, input int h_blank, input int v_active,
+                                          input int v_blank_min, input int longest);
+    timing_t timing;
+    timing = default_timing();
+    timing.h_active = h_active;
+    timing.h_blank = h_blank;
+    timing.v_active = v_active;
+    timing.v_blank_min = v_blank_min;
+    timing.longest = longest;
+    timing.h_sync_start = 3;
+    timing.h_sync_width = 5;
+    timing.v_sync_start = 0;
+    timing.v_sync_width = 1;
+    if (h_blank >= 40) begin
+      timing.h_sync_start = 8;
+      timing.h_sync_width = 32;
+    end
+    if (v_blank_min >= 6) begin
+      timing.v_sync_start = 2;
+      timing.v_sync_width = 4;
+    end
+    return timing;
+  endfunction
+
+  function void model_reset_core();
+    model_update_count = 0;
+    model_ecc_corrected = 0;
+    model_header_errors = 0;
+    model_framing_errors = 0;
+    model_framing_extra = 0;
+    model_lost_min = 0;
+    model_lost_max = 0;
+    model_clipped = 0;
+    model_crc_known = 1'b1;
+    model_crc[0] = 16'h0000;
+    model_crc[1] = 16'h0000;
+    model_crc[2] = 16'h0000;
+    frame_starts = 0;
+    requests.delete();
+  endfunction
+
+  function void model_reset_ring();
+    for (int address = 0; address < 256; address++)
+      ring_register[address] = ring_reset_value[address];
+    for (int irq_bit = 0; irq_bit < 5; irq_bit++) begin
+      irq_event_ns[irq_bit] = -1.0e9;
+      irq_clear_ns[irq_bit] = $realtime;
+    end
+  endfunction
+
+  task init_registers();
+    for (int address = 0; address < 256; address++)
+      ring_reset_value[address] = 16'h0000;
+    ring_reset_value[REG_CHIP_ID] = 16'h7C01;
+    ring_reset_value[REG_H_ACTIVE] = 16'd320;
+    ring_reset_value[REG_H_BLANK] = 16'd80;
+    ring_reset_value[REG_H_SYNC_START] = 16'd8;
+    ring_reset_value[REG_H_SYNC_WIDTH] = 16'd32;
+    ring_reset_value[REG_V_ACTIVE] = 16'd240;
+    ring_reset_value[REG_V_BLANK_MIN] = 16'd25;
+    ring_reset_value[REG_V_SYNC_START] = 16'd2;
+    ring_reset_value[REG_V_SYNC_WIDTH] = 16'd4;
+    ring_reset_value[REG_LONGEST] = 16'd885;
+    ring_reset_value[REG_ET_MARGIN] = 16'd8;
+    ring_reset_value[REG_LINK_CTRL] = 16'h0001;
+    model_reset_ring();
+    model_reset_core();
+    timing_before = default_timing();
+    timing_after = default_timing();
+    store_forget();
+  endtask
+
+  function bit implemented(input bit [7:0] address);
+    return address <= 8'h0E || (address >= 8'h10 && address <= 8'h1A) || (address >= 8'h20 && address <= 8'h22);
+  endfunction
+
+  function void irq_event(input int irq_bit, input realtime when);
+    irq_event_ns[irq_bit] = when;
+  endfunction
+
+  // loss state of a word captured at a given time: 0 kept, 1 lost, 2 either
+  function int loss_state(input realtime capture);
+    realtime entry_min;
+    if (capture >= link_hold_start - 400.0 && capture <= link_hold_end)
+      return (capture > link_hold_start + 100.0) ? 3 : 2;
+    entry_min = disrupt_start_min - cycles(REQUEST_LATENCY);
+    if (capture < entry_min)
+      return 0;
+    if (capture > disrupt_end_max + 60.0)
+      return 0;
+    if (capture >= disrupt_start_max && capture + 60.0 < disrupt_end_min)
+      return 1;
+    return 2;
+  endfunction
+
+  function void add_request(input realtime earliest, input realtime latest, input bit maybe);
+    request_t request;
+    request.earliest = earliest;
+    request.latest = latest;
+    request.maybe = maybe;
+    requests.push_back(request);
+  endfunction
+
+  function bit request_possible(input realtime now);
+    foreach (requests[i])
+      if (requests[i].earliest <= now)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function bit request_certain(input realtime now);
+    foreach (requests[i])
+      if (!requests[i].maybe && requests[i].latest <= now - cycles(DECISION_LEAD))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function void consume_requests(input realtime now);
+    request_t kept[$];
+    foreach (requests[i]) begin
+      if (requests[i].earliest > now)
+        kept.push_back(requests[i]);
+      else if (!requests[i].maybe && requests[i].latest > now - cycles(DECISION_LEAD)) begin
+        request_t late;
+        late = requests[i];
+        late.maybe = 1'b1;
+        late.latest = 1.0e12;
+        kept.push_back(late);
+      end
+    end
+    requests = kept;
+  endfunction
+
+  function int frame_starts_between(input realtime from, input realtime to_ns);
+    int count;
+    count = 0;
+    foreach (frame_start_times[i])
+      if (frame_start_times[i] > from && frame_start_times[i] <= to_ns)
+        count++;
+    return count;
+  endfunction
+
+  function void set_valid(input int state, input realtime earliest, input realtime latest);
+    valid_previous = valid_state;
+    valid_state = state;
+    valid_change_min = earliest;
+    valid_change_max = latest;
+  endfunction
+
+  // 0 black, 1 frame, 2 either, for a pixel shown at a given time
+  function int valid_shown(input realtime now);
+    if (now >= valid_change_max + cycles(STORE_WINDOW))
+      return valid_state;
+    if (now < valid_change_min)
+      return valid_previous;
+    if (valid_state == valid_previous)
+      return valid_state;
+    return 2;
+  endfunction
+
+  // link driver
+  bit [15:0] scrambler_state = 16'hFFFF;
+  bit scramble_enable = 1'b1;
+  bit link_lock_level = 1'b1;
+  bit link_auto_sleep = 1'b1;
+  bit scrambler_restart = 1'b0;
+  int lock_drop_cycles = 0;
+  link_symbol_t in_flight[3];
+  int in_flight_count = 0;
+  realtime last_symbol_ns = 0.0;
+  int link_idle_cycles = 0;
+  realtime mark_ns[int];
+  event mark_seen;
+  event link_cycle;
+  event link_idle;
+
+  function bit [8:0] encode_symbol(input bit [8:0] symbol);
+    bit [7:0] key;
+    bit [15:0] next_state;
+    bit [8:0] encoded;
+    next_state = scrambler_advance(scrambler_state, key);
+    if (symbol[8] || !scramble_enable)
+      encoded = symbol;
+    else
+      encoded = {1'b0, symbol[7:0] ^ key};
+    scrambler_state = (symbol == SYMBOL_SR) ? 16'hFFFF : next_state;
+    return encoded;
+  endfunction
+
+  function link_symbol_t idle_symbol();
+    link_symbol_t entry;
+    entry.symbol = SYMBOL_FILL;
+    entry.kind = EVENT_NONE;
+    entry.update = -2;
+    entry.index = 0;
+    entry.value = 64'd0;
+    entry.lanes = 4'b0000;
+    entry.uncertain = 1'b0;
+    return entry;
+  endfunction
+
+  // symbols captured at this LCLK edge are those driven after the previous one
+  function void link_edge();
+    realtime now;
+    now = $realtime;
+    for (int i = 0; i < in_flight_count; i++)
+      link_capture(in_flight[i], now);
+    in_flight_count = 0;
+    ->link_cycle;
+    if (link_stream.size() == 0 && lock_drop_cycles == 0)
+      ->link_idle;
+    if (link_auto_sleep && link_stream.size() == 0 && link_idle_cycles >= 40 && lock_drop_cycles == 0)
+      lclk_running = 1'b0;
+  endfunction
+
+  function void link_drive();
+    link_symbol_t entry;
+    if (lock_drop_cycles > 0) begin
+      lock_drop_cycles--;
+      pins.LINK_LOCK = 1'b0;
+      pins.LINK_SYM = {$urandom} % (1 << 27);
+      return;
+    end
+    pins.LINK_LOCK = link_lock_level;
+    if (scrambler_restart) begin
+      scrambler_restart = 1'b0;
+      scrambler_state = 16'hFFFF;
+    end
+    if (link_stream.size() == 0)
+      link_idle_cycles++;
+    else
+      link_idle_cycles = 0;
+    for (int slot = 0; slot < 3; slot++) begin
+      if (link_stream.size() > 0)
+        entry = link_stream.pop_front();
+      else
+        entry = idle_symbol();
+      pins.LINK_SYM[9 * slot +: 9] = encode_symbol(entry.symbol);
+      in_flight[in_flight_count] = entry;
+      in_flight_count++;
+    end
+  endfunction
+
+  // update bookkeeping at the edge that captures each symbol
+  bit write_check_enable = 1'b0;
+  typedef struct {
+    int address;
+    bit [63:0] value;
+    bit [63:0] alternative;
+    bit alternative_valid;
+    bit optional;
+    realtime capture;
+    int update;
+  } expected_write_t;
+  expected_write_t expected_writes[tb_pkg::BANDS][$];
+
+  function void link_capture(input link_symbol_t entry, input realtime now);
+    if (entry.update != -2)
+      last_symbol_ns = now;
+    case (entry.kind)
+      EVENT_WORD: word_captured(entry, now);
+      EVENT_PACKET: packet_captured(entry.update, now);
+      EVENT_COMPLETE: update_completed(entry.update, now);
+      EVENT_ABORT: begin
+        model_framing_errors++;
+        irq_event(IRQ_LINK_ERROR, now);
+      end
+      EVENT_UNKNOWN_CONTROL: begin
+        model_framing_errors++;
+        irq_event(IRQ_LINK_ERROR, now);
+      end
+      EVENT_LOCK_DROP: begin
+        lock_drop_cycles = 4;
+        if (entry.index != 0) begin
+          model_framing_errors++;
+          irq_event(IRQ_LINK_ERROR, now);
+        end
+      end
+      EVENT_ET_EARLY: begin
+        et_early_ns[entry.update] = now;
+        if (et_target_armed)
+          et_target_request = now;
+      end
+      EVENT_ET_LATE: begin
+        et_late_ns[entry.update] = now + cycles(REQUEST_LATENCY);
+        if (!et_early_ns.exists(entry.update))
+          et_early_ns[entry.update] = now;
+        add_request(et_early_ns[entry.update], et_late_ns[entry.update], 1'b0);
+        if (et_target_armed && et_target_request > 1.0e11)
+          et_target_request = now;
+      end
+      EVENT_MARK: begin
+        mark_ns[entry.index] = now;
+        ->mark_seen;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function void word_captured(input link_symbol_t entry, input realtime now);
+    int loss;
+    bit [63:0] stored;
+    expected_write_t expected;
+    int band;
+    if (bist_running && !bist_cleared && bist_finished())
+      bist_clear_store();
+    loss = loss_state(now);
+    if (!words_seen.exists(entry.update))
+      words_seen[entry.update] = 0;
+    words_seen[entry.update]++;
+    if (loss == 3) begin
+      model_lost_max++;
+      return;
+    end
+    if (!update_lost_min.exists(entry.update)) begin
+      update_lost_min[entry.update] = 0;
+      update_lost_max[entry.update] = 0;
+    end
+    if (loss == 1) begin
+      update_lost_min[entry.update]++;
+      update_lost_max[entry.update]++;
+      model_lost_min++;
+      model_lost_max++;
+      irq_event(IRQ_LINK_ERROR, now);
+      return;
+    end
+    if (loss == 2) begin
+      update_lost_max[entry.update]++;
+      model_lost_max++;
+    end
+    stored = store_write(entry.index, entry.value, entry.lanes, now, entry.uncertain || loss == 2);
+    if (write_check_enable) begin
+      band = entry.index / MACRO_WORDS;
+      expected.address = entry.index % MACRO_WORDS;
+      expected.value = stored;
+      expected.alternative = store_alternative[entry.index];
+      expected.alternative_valid = store_alternative_valid[entry.index];
+      expected.optional = entry.uncertain || loss == 2;
+      expected.capture = now;
+      expected.update = entry.update;
+      expected_writes[band].push_back(expected);
+    end
+  endfunction
+
+  function bit bist_finished();
+    if (tb_pkg::bist_enabled_count != 0)
+      return 1'b0;
+    for (int band = 0; band < tb_pkg::BANDS; band++)
+      if (tb_pkg::march_completed[band] == 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function void bist_clear_store();
+    bist_cleared = 1'b1;
+    store_clear(tb_pkg::bist_last_fall_ns);
+    disrupt_end_min = tb_pkg::bist_last_fall_ns;
+    disrupt_end_max = tb_pkg::bist_last_fall_ns + cycles(8) + 100.0;
+  endfunction
+
+  function void packet_captured(input int id, input realtime now);
+    packet_time[id] = now;
+    if (!updates[id].header_accepted) begin
+      model_header_errors++;
+      irq_event(IRQ_LINK_ERROR, now);
+    end else if (updates[id].header_corrected) begin
+      model_ecc_corrected++;
+    end
+  endfunction
+
+  function void update_completed(input int id, input realtime now);
+    int lost_min;
+    int lost_max;
+    bit after_disruption;
+    if (now >= disrupt_start_max && now < disrupt_end_min) begin
+      note($sformatf("update %0d ends while the core is held", id));
+      return;
+    end
+    lost_min = update_lost_min.exists(id) ? update_lost_min[id] : 0;
+    lost_max = update_lost_max.exists(id) ? update_lost_max[id] : 0;
+    model_update_count++;
+    model_crc[0] = updates[id].crc_red;
+    model_crc[1] = updates[id].crc_green;
+    model_crc[2] = updates[id].crc_blue;
+    model_crc_known = 1'b1;
+    if (updates[id].clipped)
+      model_clipped++;
+    irq_event(IRQ_UPDATE_DONE, now);
+
+    // start request, with the early-transport exception
+    if (updates[id].early && et_late_ns.exists(id)) begin
+      if (frame_starts_between(et_late_ns[id] - cycles(DECISION_LEAD), now) > 0)
+        ;
+      else if (frame_starts_between(et_early_ns[id], now) == 0)
+        add_request(now, now + cycles(REQUEST_LATENCY), 1'b0);
+      else
+        add_request(now, 1.0e12, 1'b1);
+    end else begin
+      add_request(now, now + cycles(REQUEST_LATENCY), 1'b0);
+    end
+
+    // frame valid
+    after_disruption = packet_time.exists(id) && packet_time[id] > disrupt_end_max;
+    if (updates[id].whole_frame && valid_state != 1) begin
+      if (lost_max == 0 && after_disruption) begin
+        set_valid(1, now, now + cycles(VALID_LATENCY));
+        irq_event(IRQ_FRAME_VALID, now);
+      end else if (lost_min == 0 && packet_time.exists(id) && packet_time[id] > disrupt_end_min) begin
+        note($sformatf("update %0d may or may not make the frame valid", id));
+        set_valid(2, now, now + cycles(VALID_LATENCY));
+      end
+    end
+  endfunction
+
+  // ring master: bits are driven 10 ns after pins.RCLK rises and pins.RING_OUT is judged 50 ns after the
+  // rising edge at which a bit sampled three edges earlier must be driven
+  typedef struct {
+    bit write;
+    bit [1:0] device;
+    bit [7:0] address;
+    bit [15:0] data;
+    int serve;
+    bit [28:0] sent;
+    bit [28:0] seen;
+    bit done;
+    bit broken;
+    bit acknowledged;
+    realtime value_ns;
+    realtime write_ns;
+    realtime start_ns;
+  } ring_frame_t;
+  ring_frame_t ring_frames[$];
+
+  typedef struct {
+    bit value;
+    int frame;
+    int position;
+    realtime driven;
+  } ring_bit_t;
+  ring_bit_t ring_queue[$];
+  ring_bit_t ring_flight[$];
+  realtime last_reset_fall = -1.0e9;
+  realtime ring_reset_start = -1.0e9;
+  bit irq_history[$];
+  int ring_edges = 0;
+  event ring_frame_done;
+
+  function int ring_enqueue(input bit write, input bit [7:0] address, input bit [15:0] data,
+                                      input int serve = -1, input bit [1:0] device = 2'b01);
+    ring_frame_t frame;
+    ring_bit_t ring_bit;
+    int id;
+    frame.write = write;
+    frame.device = device;
+    frame.address = address;
+    frame.data = data;
+    frame.serve = (serve >= 0) ? serve : (device == 2'b01 && implemented(address));
+    frame.sent[0] = 1'b1;
+    frame.sent[1] = write;
+    frame.sent[2] = device[1];
+    frame.sent[3] = device[0];
+    for (int i = 0; i < 8; i++)
+      frame.sent[4 + i] = address[7 - i];
+    for (int i = 0; i < 16; i++)
+      frame.sent[12 + i] = data[15 - i];
+    frame.sent[28] = 1'b0;
+    frame.seen = '0;
+    frame.done = 1'b0;
+    frame.broken = 1'b0;
+    frame.acknowledged = 1'b0;
+    frame.value_ns = 0.0;
+    frame.write_ns = 0.0;
+    frame.start_ns = 0.0;
+    id = ring_frames.size();
+    ring_frames.push_back(frame);
+    for (int position = 0; position < 29; position++) begin
+      ring_bit.value = frame.sent[position];
+      ring_bit.frame = id;
+      ring_bit.position = position;
+      ring_bit.driven = 0.0;
+      ring_queue.push_back(ring_bit);
+    end
+    return id;
+  endfunction
+
+  function void ring_judge(input ring_bit_t ring_bit, input bit observed);
+    ring_frame_t frame;
+    int position;
+    bit read_served;
+    if (!pins.RST_N || last_reset_fall > ring_bit.driven) begin
+      if (tb_pkg::checks_enabled && observed !== 1'b0)
+        fail("RING_OUT not 0 during or after chip reset");
+      if (ring_bit.frame >= 0) begin
+        ring_frames[ring_bit.frame].broken = 1'b1;
+        ->ring_frame_done;
+      end
+      return;
+    end
+    if (ring_bit.frame < 0) begin
+      if (tb_pkg::checks_enabled && observed !== ring_bit.value)
+        fail($sformatf("RING_OUT %b while the ring is idle", observed));
+      return;
+    end
+    frame = ring_frames[ring_bit.frame];
+    position = ring_bit.position;
+    frame.seen[position] = observed;
+    if (position < 12 && observed !== ring_bit.value)
+      fail($sformatf("ring frame %0d bit %0d changed in passing", ring_bit.frame, position));
+    if (position == 28) begin
+      // whole frame judged at its ACK bit
+      frame.acknowledged = observed;
+      if (frame.serve == 1 && observed !== 1'b1)
+        fail($sformatf("ring frame to %02h not acknowledged", frame.address));
+      if (frame.serve == 0 && observed !== 1'b0)
+        fail($sformatf("ring frame to %02h (device %0d) acknowledged", frame.address, frame.device));
+      read_served = !frame.write && observed;
+      if (!read_served && frame.seen[27:12] !== frame.sent[27:12])
+        fail($sformatf("ring frame to %02h changed its data field in passing", frame.address));
+      frame.done = 1'b1;
+    end
+    ring_frames[ring_bit.frame] = frame;
+    if (frame.done)
+      ->ring_frame_done;
+  endfunction
+
+  realtime ring_edge_ns = 0.0;
+  event rclk_edge;
+
+  function void ring_edge();
+    ring_edge_ns = $realtime;
+    ring_edges++;
+    ->rclk_edge;
+  endfunction
+
+  // a bit driven now is sampled at the next rising edge
+  function void ring_drive();
+    ring_bit_t ring_bit;
+    if (ring_queue.size() > 0 && pins.RST_N) begin
+      ring_bit = ring_queue.pop_front();
+    end else begin
+      ring_bit.value = 1'b0;
+      ring_bit.frame = -1;
+      ring_bit.position = 0;
+    end
+    ring_bit.driven = $realtime;
+    if (ring_bit.frame >= 0) begin
+      if (ring_bit.position == 0)
+        ring_frames[ring_bit.frame].start_ns = ring_edge_ns + RCLK_PERIOD;
+      if (ring_bit.position == 11)
+        ring_frames[ring_bit.frame].value_ns = ring_edge_ns + RCLK_PERIOD;
+      if (ring_bit.position == 27)
+        ring_frames[ring_bit.frame].write_ns = ring_edge_ns + RCLK_PERIOD;
+    end
+    pins.RING_IN = ring_bit.value;
+    ring_flight.push_back(ring_bit);
+  endfunction
+
+  function void ring_sample();
+    irq_history.push_back(pins.IRQ);
+    if (irq_history.size() > 8)
+      void'(irq_history.pop_front());
+    if (ring_flight.size() > 4)
+      ring_judge(ring_flight.pop_front(), pins.RING_OUT);
+    pclk_check();
+  endfunction
+
+  task ring_wait(input int id);
+    while (!ring_frames[id].done && !ring_frames[id].broken)
+      @(ring_frame_done);
+  endtask
+
+  function bit [15:0] ring_data(input int id);
+    bit [15:0] data;
+    for (int i = 0; i < 16; i++)
+      data[15 - i] = ring_frames[id].seen[12 + i];
+    return data;
+  endfunction
+
+  function bit [15:0] write_mask(input bit [7:0] address);
+    case (address)
+      REG_CTRL: return 16'h0003;
+      REG_IRQ_ENABLE: return 16'h001F;
+      REG_LINK_CTRL: return 16'h0001;
+      REG_H_ACTIVE, REG_H_BLANK, REG_H_SYNC_START, REG_H_SYNC_WIDTH, REG_V_ACTIVE, REG_V_BLANK_MIN,
+      REG_V_SYNC_START, REG_V_SYNC_WIDTH, REG_LONGEST, REG_ET_MARGIN: return 16'hFFFF;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  task ring_write(input bit [7:0] address, input bit [15:0] data, input int serve = -1);
+    int id;
+    id = ring_enqueue(1'b1, address, data, serve);
+    ring_wait(id);
+    ring_written(id);
+  endtask
+
+  // model side of a served write
+  function void ring_written(input int id);
+    bit [7:0] address;
+    bit [15:0] data;
+    if (!ring_frames[id].acknowledged || !ring_frames[id].write)
+      return;
+    address = ring_frames[id].address;
+    data = ring_frames[id].data;
+    if (address == REG_IRQ_STATUS) begin
+      for (int irq_bit = 0; irq_bit < 5; irq_bit++)
+        if (data[irq_bit])
+          irq_clear_ns[irq_bit] = ring_frames[id].write_ns;
+      return;
+    end
+    if (write_mask(address) != 16'h0000)
+      ring_register[address] = data & write_mask(address);
+  endfunction
+
+  task ring_read(input bit [7:0] address, output bit [15:0] data, output realtime value_ns);
+    int id;
+    id = ring_enqueue(1'b0, address, 16'h0000);
+    ring_wait(id);
+    data = ring_data(id);
+    value_ns = ring_frames[id].value_ns;
+  endtask
+
+  task expect_register(input bit [7:0] address, input bit [15:0] expected, input string name);
+    bit [15:0] data;
+    realtime value_ns;
+    ring_read(address, data, value_ns);
+    if (data !== expected)
+      fail($sformatf("%s reads %04h, expected %04h", name, data, expected));
+  endtask
+
+  task expect_range(input bit [7:0] address, input int low, input int high, input string name);
+    bit [15:0] data;
+    realtime value_ns;
+    ring_read(address, data, value_ns);
+    if (data < low || data > high)
+      fail($sformatf("%s reads %0d, expected %0d to %0d", name, data, low, high));
+  endtask
+
+  // macro access log: write order and contents, latencies, scanout reads
+  realtime last_read_ns[int];
+  realtime last_band_read_ns[tb_pkg::BANDS];
+  bit measure_latency = 1'b0;
+  int latency_words = 0;
+  int latency_max_free = 0;
+  int latency_max_any = 0;
+  int latency_free_words = 0;
+  realtime burst_first_write = 0.0;
+  realtime burst_last_write = 0.0;
+  int burst_update = -1;
+  int burst_words = 0;
+  int unexpected_writes = 0;
+
+  function void check_write(input int band, input tb_pkg::macro_access_t access);
+    expected_write_t expected;
+    int latency;
+    if (!write_check_enable)
+      return;
+    while (expected_writes[band].size() > 0) begin
+      expected = expected_writes[band][0];
+      if (expected.address == access.address &&
+          (access.data == expected.value || (expected.alternative_valid && access.data == expected.alternative))) begin
+        void'(expected_writes[band].pop_front());
+        if (measure_latency) begin
+          latency = $rtoi($ceil((access.time_ns - expected.capture) / clk_period - 0.001));
+          latency_words++;
+          if (latency > latency_max_any)
+            latency_max_any = latency;
+          if (last_band_read_ns[band] < expected.capture) begin
+            latency_free_words++;
+            if (latency > latency_max_free)
+              latency_max_free = latency;
+          end
+          if (expected.update == burst_update) begin
+            if (burst_words == 0)
+              burst_first_write = access.time_ns;
+            burst_last_write = access.time_ns;
+            burst_words++;
+          end
+        end
+        return;
+      end
+      if (!expected.optional)
+        break;
+      void'(expected_writes[band].pop_front());
+    end
+    unexpected_writes++;
+    if (expected_writes[band].size() > 0)
+      fail($sformatf("macro %0d written at word %0d with %h, expected word %0d with %h", band, access.address,
+                     access.data, expected_writes[band][0].address, expected_writes[band][0].value));
+    else
+      fail($sformatf("macro %0d written at word %0d with %h, no write expected", band, access.address, access.data));
+  endfunction
+
+  function void flush_expected_writes();
+    for (int band = 0; band < tb_pkg::BANDS; band++)
+      expected_writes[band].delete();
+  endfunction
+
+  function void read_logs();
+    tb_pkg::macro_access_t access;
+    for (int band = 0; band < tb_pkg::BANDS; band++) begin
+      while (tb_pkg::access_log[band].size() > 0) begin
+        access = tb_pkg::access_log[band].pop_front();
+        if (access.write) begin
+          check_write(band, access);
+        end else begin
+          last_read_ns[band * MACRO_WORDS + access.address] = access.time_ns;
+          last_band_read_ns[band] = access.time_ns;
+        end
+      end
+    end
+  endfunction
+
+  task init_reads();
+    for (int band = 0; band < tb_pkg::BANDS; band++)
+      last_band_read_ns[band] = -1.0e9;
+  endtask
+
+  function bit expected_writes_pending();
+    for (int band = 0; band < tb_pkg::BANDS; band++)
+      foreach (expected_writes[band][i])
+        if (!expected_writes[band][i].optional)
+          return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // east outputs: once running, pins.PCLK is high for exactly four pins.CLK cycles and low for exactly four
+  // (longer only while the core is held in reset), and pins.PIX, pins.DE, pins.HSYNC and pins.VSYNC change only at the
+  // second rising pins.CLK edge after the edge that raises pins.PCLK. The only other changes allowed are to
+  // all zero: while pins.RST_N is low, and at the edge that lowers pins.PCLK while a requested core reset is
+  // taking hold. While the core is held, pins.PCLK and the east outputs are 0.
+  bit core_reset_requested = 1'b0;
+  bit pclk_held = 1'b1;
+  realtime pclk_rise_ns = -1.0e9;
+  realtime pclk_fall_ns = -1.0e9;
+  int pclk_rises = 0;
+
+  function bit near(input realtime a, input realtime b);
+    return (a - b) < 0.01 && (b - a) < 0.01;
+  endfunction
+
+  function void pclk_edge();
+    if (tb_pkg::checks_enabled && pins.RST_N) begin
+      if (pins.PCLK === 1'b1) begin
+        if (!pclk_held && !near($realtime - pclk_fall_ns, cycles(4)))
+          fail($sformatf("PCLK low for %0.2f cycles", ($realtime - pclk_fall_ns) / clk_period));
+        if (pclk_held && $realtime - pclk_fall_ns < cycles(4) - 0.01)
+          fail($sformatf("PCLK low for %0.2f cycles across a reset", ($realtime - pclk_fall_ns) / clk_period));
+        pclk_held = 1'b0;
+        pclk_rise_ns = $realtime;
+        pclk_rises++;
+      end else begin
+        if (!near($realtime - pclk_rise_ns, cycles(4)))
+          fail($sformatf("PCLK high for %0.2f cycles", ($realtime - pclk_rise_ns) / clk_period));
+        pclk_fall_ns = $realtime;
+      end
+    end else begin
+      if (pins.PCLK === 1'b1)
+        pclk_rise_ns = $realtime;
+      else
+        pclk_fall_ns = $realtime;
+    end
+  endfunction
+
+  function void east_change();
+    bit allowed;
+    bit zero;
+    if (!tb_pkg::checks_enabled)
+      return;
+    zero = {pins.PIX, pins.DE, pins.HSYNC, pins.VSYNC} === '0;
+    allowed = near($realtime, pclk_rise_ns + cycles(2));
+    if (zero && (!pins.RST_N || near($realtime, last_reset_fall)))
+      allowed = 1'b1;
+    if (zero && core_reset_requested && near($realtime, pclk_rise_ns + cycles(4)))
+      allowed = 1'b1;
+    if (!allowed)
+      fail($sformatf("east outputs changed %0.2f cycles after the PCLK rise", ($realtime - pclk_rise_ns) / clk_period));
+    if (!zero && (!pins.RST_N || pclk_held))
+      fail("east outputs not 0 while the core is in reset");
+  endfunction
+
+  // PCLK keeps running, checked on every RCLK cycle
+  function void pclk_check();
+    realtime last_edge;
+    if (!tb_pkg::checks_enabled)
+      return;
+    last_edge = (pclk_rise_ns > pclk_fall_ns) ? pclk_rise_ns : pclk_fall_ns;
+    if (!pins.RST_N || (core_reset_requested && pins.PCLK === 1'b0 && $realtime - last_edge > cycles(4.5)))
+      pclk_held = 1'b1;
+    if (pclk_held && pins.PCLK !== 1'b0)
+      fail("PCLK not 0 while the core is in reset");
+    if (pins.RST_N && !pclk_held && $realtime - last_edge > cycles(4.5))
+      fail("PCLK stopped");
+  endfunction
+
+  function void reset_falling();
+    last_reset_fall = $realtime;
+  endfunction
+
+  function void reset_outputs();
+    if (tb_pkg::checks_enabled && ({pins.PIX, pins.DE, pins.HSYNC, pins.VSYNC, pins.PCLK, pins.RING_OUT} !== '0))
+      fail("outputs not 0 one nanosecond after RST_N fell");
+  endfunction
+
+  // display checker, sampling 1 ns after each PCLK rise as the panel does
+  timing_t active_timing;
+  bit display_locked = 1'b0;
+  bit first_frame = 1'b1;
+  int display_h = 0;
+  int display_v = 0;
+  int de_low_run = 0;
+  realtime core_release_ns = 0.0;
+  bit frame_shows_target = 1'b0;
+  realtime active_changes[$];
+  bit active_levels[$];
+  event frame_started;
+  int frame_events = 0;
+  event line_started;
+  int display_errors = 0;
+  int pixels_checked = 0;
+  int scan_latency_min = 1000;
+  int scan_latency_max = -1;
+  int scan_latency_samples = 0;
+  bit measure_scanout = 1'b0;
+
+  function void display_fail(input string text);
+    display_errors++;
+    if (display_errors <= 12)
+      fail(text);
+    else
+      errors++;
+  endfunction
+
+  function int line_length(input timing_t timing);
+    return timing.h_active + timing.h_blank;
+  endfunction
+
+  function timing_t timing_at_start(input realtime now, output bit known);
+    known = 1'b1;
+    if (now - cycles(DECISION_LEAD) >= timing_settle)
+      return timing_after;
+    if (now < timing_write_first)
+      return timing_before;
+    known = 1'b0;
+    return timing_after;
+  endfunction
+
+  function void record_active(input realtime now, input bit level);
+    active_changes.push_back(now);
+    active_levels.push_back(level);
+  endfunction
+
+  function void frame_start(input realtime now);
+    bit known;
+    timing_t timing;
+    timing = timing_at_start(now, known);
+    if (!known) begin
+      note("frame start too close to a timing write, display check resumes at the next frame");
+      display_locked = 1'b0;
+      de_low_run = 0;
+      return;
+    end
+    active_timing = timing;
+    consume_requests(now);
+    frame_starts++;
+    frame_start_times.push_back(now);
+    irq_event(IRQ_FRAME_START, now - cycles(DECISION_LEAD));
+    record_active(now, 1'b1);
+    frame_shows_target = et_target_armed && et_target_request <= now;
+    display_h = 0;
+    display_v = 0;
+    display_locked = 1'b1;
+    first_frame = 1'b0;
+    frame_events++;
+    ->frame_started;
+  endfunction
+
+  function void check_pixel(input realtime now, input bit [15:0] pixel);
+    int shown;
+    int index;
+    int lane;
+    bit ok;
+    pixels_checked++;
+    shown = valid_shown(now);
+    if (shown == 0) begin
+      if (pixel !== 16'h0000)
+        display_fail($sformatf("pixel %0d,%0d is %h while the frame is not valid", display_h, display_v, pixel));
+      return;
+    end
+    index = store_index(display_h, display_v);
+    lane = display_h % 4;
+    if (frame_shows_target && target_lanes[index][lane])
+      ok = target_value[index][16 * lane +: 16] == pixel;
+    else
+      ok = store_pixel_ok(display_h, display_v, now, cycles(STORE_WINDOW), pixel);
+    if (!ok && shown == 2 && pixel == 16'h0000)
+      ok = 1'b1;
+    if (!ok)
+      display_fail($sformatf("pixel %0d,%0d is %h, expected %h%s", display_h, display_v, pixel,
+                             (frame_shows_target && target_lanes[index][lane]) ? target_value[index][16 * lane +: 16] :
+                             store_pixel(display_h, display_v), frame_shows_target ? " (trailing frame)" : ""));
+
+    // scanout latency: the pad register loads two edges after the pins.PCLK rise before this sample, and
+    // the read address register loads two edges before the macro read edge that the model logs
+    if (measure_scanout && lane == 0 && last_read_ns.exists(index)) begin
+      realtime load_ns;
+      int edges;
+      load_ns = now - 1.0 - 6.0 * clk_period;
+      if (load_ns - last_read_ns[index] < cycles(64)) begin
+        edges = $rtoi((load_ns - last_read_ns[index]) / clk_period + 0.5) + 2;
+        scan_latency_samples++;
+        if (edges < scan_latency_min)
+          scan_latency_min = edges;
+        if (edges > scan_latency_max)
+          scan_latency_max = edges;
+      end
+    end
+  endfunction
+
+  function void display_sample();
+    realtime now;
+    bit de_now;
+    bit hsync_now;
+    bit vsync_now;
+    bit [15:0] pixel_now;
+    int lines_done;
+    bit minimum_done;
+    bit longest_done;
+    bit expect_de;
+    bit expect_hsync;
+    bit expect_vsync;
+    begin
+      now = $realtime;
+      read_logs();
+      if (!tb_pkg::checks_enabled || !pins.RST_N)
+        return;
+      de_now = pins.DE;
+      hsync_now = pins.HSYNC;
+      vsync_now = pins.VSYNC;
+      pixel_now = pins.PIX;
+      if (!de_now && pixel_now !== 16'h0000)
+        display_fail($sformatf("PIX %h while DE is low", pixel_now));
+
+      if (!display_locked) begin
+        if (de_now && (first_frame || de_low_run > line_length(timing_before) && de_low_run > line_length(timing_after))) begin
+          if (first_frame && !request_possible(now) && now - core_release_ns < 0.5 * cycles(8 * 17 * 30))
+            display_fail("first frame after reset started without a request");
+          frame_start(now);
+        end else begin
+          de_low_run = de_now ? 0 : de_low_run + 1;
+          return;
+        end
+      end else begin
+        display_h++;
+        if (display_h == line_length(active_timing)) begin
+          display_h = 0;
+          lines_done = display_v + 1;
+          minimum_done = lines_done >= active_timing.v_active + active_timing.v_blank_min;
+          longest_done = lines_done >= active_timing.longest;
+          if (lines_done == active_timing.v_active)
+            record_active(now, 1'b0);
+          if (de_now) begin
+            if (lines_done >= active_timing.v_active && !(minimum_done && (request_possible(now) || longest_done)))
+              display_fail($sformatf("frame started after %0d lines without a request", lines_done));
+            if (lines_done >= active_timing.v_active)
+              frame_start(now);
+            else
+              display_v = lines_done;
+          end else begin
+            if (minimum_done && longest_done)
+              display_fail($sformatf("no frame start after %0d lines (longest interval)", lines_done));
+            else if (minimum_done && request_certain(now))
+              display_fail($sformatf("no frame start after %0d lines with a request pending", lines_done));
+            display_v = lines_done;
+          end
+          ->line_started;
+        end
+        if (!display_locked)
+          return;
+      end
+
+      expect_de = display_v < active_timing.v_active && display_h < active_timing.h_active;
+      expect_hsync = display_h >= active_timing.h_active + active_timing.h_sync_start &&
+                     display_h < active_timing.h_active + active_timing.h_sync_start + active_timing.h_sync_width;
+      expect_vsync = display_v >= active_timing.v_active + active_timing.v_sync_start &&
+                     display_v < active_timing.v_active + active_timing.v_sync_start + active_timing.v_sync_width;
+      if (de_now !== expect_de)
+        display_fail($sformatf("DE %b at pixel %0d of line %0d", de_now, display_h, display_v));
+      if (hsync_now !== expect_hsync)
+        display_fail($sformatf("HSYNC %b at pixel %0d of line %0d", hsync_now, display_h, display_v));
+      if (vsync_now !== expect_vsync)
+        display_fail($sformatf("VSYNC %b at pixel %0d of line %0d", vsync_now, display_h, display_v));
+      if (de_now && expect_de)
+        check_pixel(now, pixel_now);
+    end
+  endfunction
+
+  // state of the display at a given time: 0 blank, 1 active, 2 near a change
+  function int active_at(input realtime when);
+    int level;
+    level = 0;
+    foreach (active_changes[i]) begin
+      if (active_changes[i] > when - RING_SETTLE_NS && active_changes[i] < when + cycles(DECISION_LEAD))
+        return 2;
+      if (active_changes[i] <= when)
+        level = active_levels[i];
+    end
+    return level;
+  endfunction
+
+  // common steps
+  task wait_ns(input real time_ns);
+    #(time_ns);
+  endtask
+
+  task wait_clk(input int count);
+    repeat (count) @(posedge pins.CLK);
+  endtask
+
+  task wait_rclk(input int count);
+    repeat (count) @(posedge pins.RCLK);
+  endtask
+
+  function int queue_update(input update_t update);
+    int id;
+    id = send_update(update);
+    link_go();
+    return id;
+  endfunction
+
+  function update_t rectangle(input int x, input int y, input int width, input int height,
+                                        input int pattern);
+    update_t update;
+    update = default_update();
+    update.x = x;
+    update.y = y;
+    update.width = width;
+    update.height = height;
+    update.pattern = pattern;
+    return update;
+  endfunction
+
+  function int queue_rectangle(input int x, input int y, input int width, input int height,
+                                         input int pattern);
+    return queue_update(rectangle(x, y, width, height, pattern));
+  endfunction
+
+  task wait_link_idle();
+    link_go();
+    do
+      @(link_cycle);
+    while (link_stream.size() > 0 || lock_drop_cycles > 0);
+  endtask
+
+  task wait_writes_done();
+    wait_link_idle();
+    wait_clk(250);
+    read_logs();
+    if (write_check_enable && expected_writes_pending()) begin
+      for (int band = 0; band < tb_pkg::BANDS; band++)
+        if (expected_writes[band].size() > 0)
+          fail($sformatf("macro %0d: %0d words never written, first word %0d", band, expected_writes[band].size(),
+                         expected_writes[band][0].address));
+      flush_expected_writes();
+    end
+  endtask
+
+  task wait_words(input int id, input int count);
+    link_go();
+    while (!words_seen.exists(id) || words_seen[id] < count)
+      @(link_cycle);
+  endtask
+
+  task wait_frames(input int count);
+    int target;
+    target = frame_events + count;
+    while (frame_events < target)
+      @(frame_started);
+  endtask
+
+  task wait_lines(input int count);
+    repeat (count) @(line_started);
+  endtask
+
+  task wait_line(input int line);
+    do
+      @(line_started);
+    while (display_v != line);
+  endtask
+
+  // the whole active part of the current frame has been shown
+  task wait_active_shown();
+    wait_frames(1);
+    while (display_locked && display_v < active_timing.v_active)
+      @(line_started);
+  endtask
+
+  task stop_lclk_after(input int cycles_after);
+    link_auto_sleep = 1'b0;
+    while ($realtime < last_symbol_ns + cycles_after * LCLK_PERIOD - 1.0)
+      @(posedge pins.LCLK);
+    lclk_running = 1'b0;
+    @(negedge pins.LCLK);
+  endtask
+
+  function void link_truncate();
+    link_stream.delete();
+  endfunction
+
+  task write_timing(input timing_t timing, input bit verify = 1'b1);
+    timing_t previous;
+    previous = timing_after;
+    timing_before = timing_after;
+    timing_write_first = $realtime;
+    if (timing.h_active != previous.h_active) ring_write(REG_H_ACTIVE, timing.h_active);
+    if (timing.h_blank != previous.h_blank) ring_write(REG_H_BLANK, timing.h_blank);
+    if (timing.h_sync_start != previous.h_sync_start) ring_write(REG_H_SYNC_START, timing.h_sync_start);
+    if (timing.h_sync_width != previous.h_sync_width) ring_write(REG_H_SYNC_WIDTH, timing.h_sync_width);
+    if (timing.v_active != previous.v_active) ring_write(REG_V_ACTIVE, timing.v_active);
+    if (timing.v_blank_min != previous.v_blank_min) ring_write(REG_V_BLANK_MIN, timing.v_blank_min);
+    if (timing.v_sync_start != previous.v_sync_start) ring_write(REG_V_SYNC_START, timing.v_sync_start);
+    if (timing.v_sync_width != previous.v_sync_width) ring_write(REG_V_SYNC_WIDTH, timing.v_sync_width);
+    if (timing.longest != previous.longest) ring_write(REG_LONGEST, timing.longest);
+    timing_after = timing;
+    timing_settle = $realtime + 16.0 * RCLK_PERIOD;
+    if (verify) begin
+      expect_register(REG_H_ACTIVE, timing.h_active, "H_ACTIVE");
+      expect_register(REG_H_BLANK, timing.h_blank, "H_BLANK");
+      expect_register(REG_H_SYNC_START, timing.h_sync_start, "H_SYNC_START");
+      expect_register(REG_H_SYNC_WIDTH, timing.h_sync_width, "H_SYNC_WIDTH");
+      expect_register(REG_V_ACTIVE, timing.v_active, "V_ACTIVE");
+      expect_register(REG_V_BLANK_MIN, timing.v_blank_min, "V_BLANK_MIN");
+      expect_register(REG_V_SYNC_START, timing.v_sync_start, "V_SYNC_START");
+      expect_register(REG_V_SYNC_WIDTH, timing.v_sync_width, "V_SYNC_WIDTH");
+      expect_register(REG_LONGEST, timing.longest, "LONGEST_INTERVAL");
+    end
+  endtask
+
+  function void forget_display();
+    display_locked = 1'b0;
+    first_frame = 1'b1;
+    de_low_run = 0;
+    frame_shows_target = 1'b0;
+  endfunction
+
+  // pins.RST_N held low for a while, at a time that is on no clock edge
+  task chip_reset(input real low_ns = 230.0);
+    pins.RST_N = 1'b0;
+    set_valid(0, $realtime, $realtime);
+    disrupt_start_min = $realtime;
+    disrupt_start_max = $realtime;
+    disrupt_end_min = 1.0e12;
+    disrupt_end_max = 1.0e12;
+    core_reset_requested = 1'b0;
+    bist_running = 1'b0;
+    link_truncate();
+    ring_queue.delete();
+    forget_display();
+    #(low_ns);
+    model_reset_core();
+    model_reset_ring();
+    timing_before = default_timing();
+    timing_after = default_timing();
+    timing_write_first = -1.0e9;
+    timing_settle = -1.0e9;
+    scramble_enable = 1'b1;
+    flush_expected_writes();
+    pins.RST_N = 1'b1;
+    core_release_ns = $realtime;
+    disrupt_end_min = $realtime;
+    disrupt_end_max = $realtime + cycles(3);
+    frame_start_times.delete();
+    active_changes.delete();
+    active_levels.delete();
+  endtask
+
+  // chip reset from time zero, then a first setup over the ring
+  task power_up(input timing_t timing, input bit enable_irq = 1'b1);
+    #40.3;
+    tb_pkg::checks_enabled = 1'b1;
+    #200.0;
+    core_release_ns = $realtime;
+    model_reset_core();
+    disrupt_start_min = 0.0;
+    disrupt_start_max = 0.0;
+    disrupt_end_min = $realtime;
+    disrupt_end_max = $realtime + cycles(3);
+    pins.RST_N = 1'b1;
+    wait_rclk(3);
+    push_symbol(SYMBOL_SR);
+    link_go();
+    if (enable_irq)
+      ring_write(REG_IRQ_ENABLE, 16'h001F);
+    write_timing(timing, 1'b0);
+  endtask
+
+  // core soft reset: applied and released on the pins.PCLK phase, seen as pins.PCLK stopping and restarting
+  task core_reset_hold(input bit [15:0] control = 16'h0001);
+    realtime limit;
+    core_reset_requested = 1'b1;
+    disrupt_start_min = $realtime;
+    disrupt_end_min = 1.0e12;
+    disrupt_end_max = 1.0e12;
+    ring_write(REG_CTRL, control);
+    disrupt_start_max = $realtime + 16.0 * RCLK_PERIOD + cycles(16);
+    set_valid(0, disrupt_start_min, disrupt_start_max);
+    limit = disrupt_start_max + cycles(16);
+    while (!pclk_held && $realtime < limit)
+      @(posedge pins.RCLK);
+    if (!pclk_held)
+      fail("PCLK still running after CORE_RESET was set");
+    model_reset_core();
+    model_crc_known = 1'b1;
+    frame_start_times.delete();
+    active_changes.delete();
+    active_levels.delete();
+    forget_display();
+    bist_running = 1'b0;
+  endtask
+
+  task core_reset_release(input bit [15:0] control = 16'h0000);
+    int rises;
+    realtime limit;
+    rises = pclk_rises;
+    ring_write(REG_CTRL, control);
+    limit = $realtime + 16.0 * RCLK_PERIOD + cycles(24);
+    while (pclk_rises == rises && $realtime < limit)
+      @(posedge pins.CLK);
+    if (pclk_rises == rises) begin
+      fail("PCLK did not restart after CORE_RESET was cleared");
+      core_release_ns = $realtime;
+    end else begin
+      core_release_ns = pclk_rise_ns - cycles(4);
+    end
+    disrupt_end_min = core_release_ns - cycles(2);
+    disrupt_end_max = core_release_ns + 100.0;
+    core_reset_requested = 1'b0;
+    requests.delete();
+  endtask
+
+  // memory test
+  task bist_start();
+    tb_pkg::clear_bist_record();
+    bist_running = 1'b1;
+    bist_cleared = 1'b0;
+    disrupt_start_min = $realtime;
+    disrupt_end_min = 1.0e12;
+    disrupt_end_max = 1.0e12;
+    ring_write(REG_BIST_CTRL, 16'h0001);
+    disrupt_start_max = $realtime + 16.0 * RCLK_PERIOD + cycles(64);
+    set_valid(0, disrupt_start_min, disrupt_start_max);
+  endtask
+
+  task bist_wait(output int duration, input int pass_mask = 10'h3FF);
+    bit [15:0] data;
+    realtime value_ns;
+    realtime limit;
+    limit = $realtime + cycles(43000) + 32.0 * RCLK_PERIOD;
+    do begin
+      wait_ns(10000.0);
+      ring_read(REG_BIST_STATUS, data, value_ns);
+    end while (!data[0] && $realtime < limit);
+    if (!data[0])
+      fail("BIST_STATUS.DONE not set within 43,000 cycles");
+    if (!bist_cleared)
+      bist_clear_store();
+    bist_running = 1'b0;
+    irq_event(IRQ_BIST_DONE, tb_pkg::bist_last_fall_ns);
+    duration = $rtoi((tb_pkg::bist_last_fall_ns - tb_pkg::bist_first_rise_ns) / clk_period + 0.5) + 3;
+    for (int band = 0; band < tb_pkg::BANDS; band++) begin
+      if (tb_pkg::march_completed[band] != 1)
+        fail($sformatf("macro %0d: March C- ran %0d times", band, tb_pkg::march_completed[band]));
+      if (tb_pkg::march_errors[band] != 0)
+        fail($sformatf("macro %0d: %0d BIST accesses out of the March C- order", band, tb_pkg::march_errors[band]));
+      if (tb_pkg::march_operations[band] != 20480)
+        fail($sformatf("macro %0d: %0d BIST operations, expected 20480", band, tb_pkg::march_operations[band]));
+    end
+    if (tb_pkg::bist_enabled_count != 0)
+      fail("A_BIST_EN still high after MBIST");
+    expect_register(REG_BIST_STATUS, (pass_mask == 10'h3FF) ? 16'h0001 : 16'h0005, "BIST_STATUS at the end");
+    expect_register(REG_BIST_FAIL, {6'd0, ~pass_mask[9:0]}, "BIST_FAIL");
+  endtask
+
+  // counters and CRCs against the model
+  task check_counters(input string where);
+    bit [15:0] data;
+    realtime value_ns;
+    int lowest;
+    int highest;
+    if (model_crc_known) begin
+      expect_register(REG_CRC_R, model_crc[0], {where, " CRC_R"});
+      expect_register(REG_CRC_G, model_crc[1], {where, " CRC_G"});
+      expect_register(REG_CRC_B, model_crc[2], {where, " CRC_B"});
+    end
+    expect_register(REG_UPDATE_COUNT, model_update_count, {where, " UPDATE_COUNT"});
+    expect_register(REG_ECC_CORRECTED, model_ecc_corrected, {where, " ECC_CORRECTED"});
+    expect_register(REG_HEADER_ERRORS, model_header_errors, {where, " HEADER_ERRORS"});
+    expect_range(REG_FRAMING_ERRORS, model_framing_errors, model_framing_errors + model_framing_extra,
+                 {where, " FRAMING_ERRORS"});
+    expect_range(REG_LOST_WORDS, model_lost_min, model_lost_max, {where, " LOST_WORDS"});
+    expect_register(REG_CLIPPED, model_clipped, {where, " CLIPPED"});
+    ring_read(REG_FRAME_COUNT, data, value_ns);
+    wait_ns(cycles(DECISION_LEAD) + 100.0);
+    lowest = frame_starts - frame_starts_between(value_ns - RING_SETTLE_NS, 1.0e12);
+    highest = frame_starts - frame_starts_between(value_ns + cycles(DECISION_LEAD), 1.0e12);
+    if (data < lowest || data > highest)
+      fail($sformatf("%s FRAME_COUNT reads %0d, expected %0d to %0d", where, data, lowest, highest));
+  endtask
+
+  // interrupt status against the model, and the pins.IRQ pin against the status
+  task check_irq(input string where);
+    bit [15:0] data;
+    realtime value_ns;
+    bit irq_seen;
+    ring_read(REG_IRQ_STATUS, data, value_ns);
+    for (int irq_bit = 0; irq_bit < 5; irq_bit++) begin
+      realtime event_ns;
+      realtime clear_ns;
+      event_ns = irq_event_ns[irq_bit];
+      clear_ns = irq_clear_ns[irq_bit];
+      if (event_ns >= clear_ns && event_ns + RING_SETTLE_NS <= value_ns && !data[irq_bit])
+        fail($sformatf("%s IRQ_STATUS bit %0d clear after its event", where, irq_bit));
+      if (event_ns + RING_SETTLE_NS < clear_ns && clear_ns < value_ns && data[irq_bit])
+        fail($sformatf("%s IRQ_STATUS bit %0d set with no event", where, irq_bit));
+    end
+    if (data[15:5] != 0)
+      fail($sformatf("%s IRQ_STATUS unused bits %04h", where, data));
+    irq_seen = 1'b0;
+    foreach (irq_history[i])
+      if (irq_history[i] == |(data[4:0] & ring_register[REG_IRQ_ENABLE][4:0]))
+        irq_seen = 1'b1;
+    if (!irq_seen)
+      fail($sformatf("%s IRQ pin disagrees with IRQ_STATUS %04h and IRQ_ENABLE %04h", where, data,
+                     ring_register[REG_IRQ_ENABLE]));
+  endtask
+
+  task clear_irq();
+    ring_write(REG_IRQ_STATUS, 16'h001F);
+  endtask
+
+  task check_status(input string where, input int bist_busy = 0, input int pending = 2);
+    bit [15:0] data;
+    realtime value_ns;
+    int active;
+    ring_read(REG_STATUS, data, value_ns);
+    if (valid_state != 2 && value_ns > valid_change_max + RING_SETTLE_NS && data[0] != valid_state[0])
+      fail($sformatf("%s STATUS.FRAME_VALID %b, expected %b", where, data[0], valid_state[0]));
+    if (bist_busy != 2 && data[1] != bist_busy[0])
+      fail($sformatf("%s STATUS.BIST_BUSY %b", where, data[1]));
+    active = active_at(value_ns);
+    if (display_locked && active != 2 && data[2] != active[0])
+      fail($sformatf("%s STATUS.ACTIVE %b, expected %b", where, data[2], active[0]));
+    if (pending != 2 && data[3] != pending[0])
+      fail($sformatf("%s STATUS.PENDING %b, expected %b", where, data[3], pending[0]));
+    if (data[15:4] != 0)
+      fail($sformatf("%s STATUS unused bits %04h", where, data));
+  endtask
+
+  task check_all_status(input string where);
+    check_counters(where);
+    check_status(where);
+    check_irq(where);
+    expect_register(REG_BIST_STATUS, 16'h0000, {where, " BIST_STATUS"});
+    expect_register(REG_BIST_FAIL, 16'h0000, {where, " BIST_FAIL"});
+    expect_register(REG_CHIP_ID, 16'h7C01, {where, " CHIP_ID"});
+  endtask
+
+  task check_crc(input int id, input string where);
+    expect_register(REG_CRC_R, updates[id].crc_red, {where, " CRC_R"});
+    expect_register(REG_CRC_G, updates[id].crc_green, {where, " CRC_G"});
+    expect_register(REG_CRC_B, updates[id].crc_blue, {where, " CRC_B"});
+  endtask
+
+  // a whole frame at the start of a run, shown once
+  task fill_frame(input int pattern);
+    update_t update;
+    update = default_update();
+    update.pattern = pattern;
+    void'(queue_update(update));
+    wait_writes_done();
+    wait_active_shown();
+  endtask
+
+  // 1: sustained whole-frame update at the full link rate
+  task run_workload();
+    timing_t timing;
+    update_t update;
+    int id;
+
+    timing = make_timing(320, 16, 240, 1, 1000);
+    timing.h_sync_start = 4;
+    timing.h_sync_width = 8;
+    power_up(timing);
+    write_check_enable = 1'b1;
+    tb_pkg::log_enable = 1'b1;
+    measure_latency = 1'b1;
+
+    update = default_update();
+    update.pattern = 11;
+    id = queue_update(update);
+    burst_update = id;
+    wait_writes_done();
+    measure_latency = 1'b0;
+
+    // the completion starts a frame, which must show the whole update
+    measure_scanout = 1'b1;
+    pixels_checked = 0;
+    wait_active_shown();
+    measure_scanout = 1'b0;
+    if (pixels_checked < 320 * 240)
+      fail($sformatf("only %0d pixels checked", pixels_checked));
+    check_all_status("workload");
+    clear_irq();
+    ring_write(REG_IRQ_ENABLE, 16'h0001);
+    check_irq("workload after clearing");
+
+    if (burst_words == 19200)
+      $display("FIGURE burst_cycles_per_word %0.3f",
+               (burst_last_write - burst_first_write) / clk_period / (burst_words - 1));
+    else
+      fail($sformatf("burst of %0d words measured", burst_words));
+    if (latency_free_words > 0)
+      $display("FIGURE update_latency_cycles %0d", latency_max_free);
+    else
+      fail("no uncontended word measured");
+    note($sformatf("update latency over %0d words: %0d cycles at most with no scanout read on the macro (%0d words), %0d over all",
+                   latency_words, latency_max_free, latency_free_words, latency_max_any));
+    if (scan_latency_samples > 0) begin
+      $display("FIGURE scanout_latency_cycles %0d", scan_latency_max);
+      if (scan_latency_min != scan_latency_max)
+        fail($sformatf("scanout latency varies from %0d to %0d edges", scan_latency_min, scan_latency_max));
+    end else begin
+      fail("no scanout read measured");
+    end
+  endtask
+
+  // 2: memory test during traffic, a planted fault, and no frame-valid from an update held across it
+  task run_mbist();
+    timing_t timing;
+    update_t update;
+    int id;
+    int duration;
+    int duration_fault;
+    bit [15:0] data;
+    realtime value_ns;
+
+    timing = make_timing(32, 16, 24, 2, 60);
+    power_up(timing);
+    write_check_enable = 1'b1;
+    tb_pkg::log_enable = 1'b1;
+    fill_frame(21);
+    check_all_status("before MBIST");
+
+    // MBIST while scanout runs and a whole-frame update streams in
+    update = default_update();
+    update.pattern = 22;
+    id = queue_update(update);
+    wait_words(id, 2000);
+    bist_start();
+    check_status("MBIST running", 1);
+    expect_register(REG_BIST_STATUS, 16'h0002, "BIST_STATUS while running");
+    ring_write(REG_BIST_CTRL, 16'h0001);
+    bist_wait(duration);
+    $display("FIGURE mbist_cycles %0d", duration);
+    note("mbist_cycles counts from the first A_BIST_EN rise to the last fall, plus the guard cycle before and the two after");
+
+    // the update held across MBIST completes but leaves the frame invalid
+    wait_writes_done();
+    if (model_lost_min == 0)
+      fail("no words were lost to MBIST");
+    wait_frames(2);
+    check_counters("after MBIST");
+    check_status("after MBIST");
+    check_irq("after MBIST");
+    if (valid_state != 0)
+      fail("model expects a valid frame after MBIST");
+
+    // planted fault, on a quiet link
+    tb_pkg::fault_macro = 6;
+    tb_pkg::fault_address = 1234;
+    tb_pkg::fault_bit = 37;
+    tb_pkg::fault_value = 1'b1;
+    bist_start();
+    wait_ns(5000.0);
+    expect_register(REG_BIST_STATUS, 16'h0002, "BIST_STATUS cleared by a new start");
+    expect_register(REG_BIST_FAIL, 16'h0000, "BIST_FAIL cleared by a new start");
+    bist_wait(duration_fault, 10'h3FF & ~(10'd1 << 6));
+    tb_pkg::fault_macro = -1;
+    if (duration_fault != duration)
+      fail($sformatf("MBIST took %0d cycles on a quiet link and %0d during traffic", duration_fault, duration));
+    check_irq("after the failing MBIST");
+
+    // a whole frame sent after MBIST makes the frame valid again
+    fill_frame(23);
+    check_all_status("after refill") ;
+
+    // a core reset clears the MBIST results
+    core_reset_hold();
+    expect_register(REG_BIST_STATUS, 16'h0000, "BIST_STATUS in core reset");
+    expect_register(REG_BIST_FAIL, 16'h0000, "BIST_FAIL in core reset");
+    core_reset_release();
+    wait_rclk(20);
+    check_status("after core reset");
+    expect_register(REG_BIST_FAIL, 16'h0000, "BIST_FAIL after core reset");
+  endtask
+
+  // 3: the link sleeps 32 pins.LCLK cycles after the last symbol and every status register is read
+  task read_status_asleep(input string where);
+    wait_rclk(4);
+    check_counters(where);
+    check_status(where);
+    check_irq(where);
+    expect_register(REG_BIST_STATUS, 16'h0000, {where, " BIST_STATUS"});
+    expect_register(REG_BIST_FAIL, 16'h0000, {where, " BIST_FAIL"});
+    expect_register(REG_CHIP_ID, 16'h7C01, {where, " CHIP_ID"});
+    expect_register(REG_LINK_CTRL, ring_register[REG_LINK_CTRL], {where, " LINK_CTRL"});
+    if (pins.LCLK !== 1'b0 || lclk_running)
+      fail("LCLK ran during the reads");
+  endtask
+
+  task run_link_sleep();
+    timing_t timing;
+    update_t update;
+    int id;
+
+    timing = make_timing(48, 16, 48, 2, 60);
+    power_up(timing);
+    write_check_enable = 1'b1;
+    tb_pkg::log_enable = 1'b1;
+    link_auto_sleep = 1'b0;
+
+    // an update, then sleep
+    id = queue_rectangle(5, 30, 37, 13, 31);
+    wait_link_idle();
+    stop_lclk_after(32);
+    read_status_asleep("asleep after an update");
+    check_crc(id, "asleep after an update");
+
+    // an uncorrectable header, then sleep
+    update = rectangle(3, 3, 4, 0, 32);
+    update.header_flip = 64'h0000_0000_0010_0100;
+    void'(queue_update(update));
+    wait_link_idle();
+    stop_lclk_after(32);
+    read_status_asleep("asleep after a header error");
+
+    // an aborted update, then sleep
+    update = rectangle(60, 40, 9, 5, 33);
+    update.error = ERROR_EU_EARLY;
+    update.error_line = 3;
+    void'(queue_update(update));
+    wait_link_idle();
+    stop_lclk_after(32);
+    read_status_asleep("asleep after a framing error");
+
+    // link settings written while pins.LCLK is stopped are taken up once it runs
+    ring_write(REG_LINK_CTRL, 16'h0000);
+    link_go();
+    repeat (200) @(posedge pins.LCLK);
+    scramble_enable = 1'b0;
+    id = queue_rectangle(100, 10, 20, 6, 34);
+    wait_link_idle();
+    stop_lclk_after(32);
+    read_status_asleep("asleep after an unscrambled update");
+    check_crc(id, "unscrambled update");
+    ring_write(REG_LINK_CTRL, 16'h0001);
+    link_go();
+    repeat (200) @(posedge pins.LCLK);
+    scramble_enable = 1'b1;
+    push_symbol(SYMBOL_SR);
+    id = queue_rectangle(0, 47, 48, 1, 35);
+    wait_writes_done();
+    wait_frames(1);
+    check_counters("link awake again");
+  endtask
+
+  // 4: core soft reset in the middle of a burst, and an update right after the release
+  task run_core_reset();
+    timing_t timing;
+    update_t update;
+    int id;
+    int dropped;
+
+    timing = make_timing(32, 16, 24, 2, 60);
+    power_up(timing);
+    write_check_enable = 1'b1;
+    tb_pkg::log_enable = 1'b1;
+    fill_frame(41);
+
+    update = default_update();
+    update.pattern = 42;
+    id = queue_update(update);
+    wait_words(id, 3000);
+    dropped = 19200 - words_seen[id] + 64;
+    core_reset_hold();
+    expect_register(REG_UPDATE_COUNT, 16'h0000, "UPDATE_COUNT in core reset");
+    expect_register(REG_FRAME_COUNT, 16'h0000, "FRAME_COUNT in core reset");
+    check_status("in core reset");
+    wait_link_idle();
+    flush_expected_writes();
+    core_reset_release();
+    model_lost_min = 0;
+    model_lost_max = dropped;
+    model_framing_extra = 1;
+
+    // the next update starts in the first pins.LCLK cycle after the release shows at pins.PCLK
+    update = default_update();
+    update.pattern = 43;
+    id = queue_update(update);
+    wait_writes_done();
+    wait_active_shown();
+    check_all_status("after core reset");
+
+    // more resets at other pins.PCLK phases
+    for (int round = 0; round < 3; round++) begin
+      wait_ns(1234.5 + 377.0 * round);
+      core_reset_hold();
+      core_reset_release();
+    end
+    wait_frames(1);
+    check_status("after repeated core resets");
+    if (valid_state != 0)
+      fail("model expects a valid frame after a core reset");
+  endtask
+
+  // 5: link soft reset in the middle of a burst, then an update as soon as the link is released
+  task run_link_reset();
+    timing_t timing;
+    update_t update;
+    int id;
+    int frame;
+
+    timing = make_timing(112, 16, 80, 1, 120);
+    power_up(timing);
+    write_check_enable = 1'b1;
+    tb_pkg::log_enable = 1'b1;
+    link_auto_sleep = 1'b0;
+    fill_frame(51);
+
+    update = default_update();
+    update.pattern = 52;
+    id = queue_update(update);
+    wait_words(id, 3000);
+    frame = ring_enqueue(1'b1, REG_CTRL, 16'h0002);
+    while (ring_frames[frame].start_ns == 0.0)
+      @(posedge pins.RCLK);
+    link_hold_start = ring_frames[frame].start_ns + 27.0 * RCLK_PERIOD;
+    ring_wait(frame);
+    ring_written(frame);
+    link_truncate();
+    model_framing_errors++;
+    model_framing_extra = 0;
+    wait_ns(5000.0);
+    check_status("in link reset");
+    expect_register(REG_UPDATE_COUNT, 16'd1, "UPDATE_COUNT in link reset");
+    ring_write(REG_CTRL, 16'h0000);
+    link_hold_end = $realtime;
+    wait_ns(16.0 * RCLK_PERIOD);
+    repeat (4) @(posedge pins.LCLK);
+    update = rectangle(7, 50, 100, 30, 53);
+    update.start_with_reset = 1'b1;
+    id = queue_update(update);
+    wait_writes_done();
+    wait_frames(1);
+    wait_active_shown();
+    check_all_status("after link reset");
+    check_crc(id, "after link reset");
+  endtask
+
+  // 6: ring soft reset in the middle of link and ring traffic
+  task run_ring_reset();
+    timing_t timing;
+    update_t update;
+    int reset_frame;
+    int pass_frame;
+    int first_frame_served;
+    int second_frame_served;
+    bit [15:0] data;
+    realtime pulse_start;
+
+    timing = make_timing(32, 48, 8, 6, 30);
+    power_up(timing);
+    write_check_enable = 1'b1;
+    tb_pkg::log_enable = 1'b1;
+    ring_write(REG_ET_MARGIN, 16'd5);
+    fill_frame(61);
+    wait_frames(1);
+
+    // an update streams in while back-to-back ring frames cross the soft reset
+    update = rectangle(0, 0, 320, 120, 62);
+    void'(queue_update(update));
+    wait_ns(2000.0);
+    reset_frame = ring_enqueue(1'b1, REG_CTRL, 16'h0004, 2);
+    pass_frame = ring_enqueue(1'b0, REG_IRQ_ENABLE, 16'hA5A5, 0);
+    first_frame_served = ring_enqueue(1'b0, REG_IRQ_ENABLE, 16'h0000, 1);
+    second_frame_served = ring_enqueue(1'b0, REG_H_ACTIVE, 16'h0000, 1);
+    ring_wait(reset_frame);
+    pulse_start = ring_frames[reset_frame].write_ns;
+    model_reset_ring();
+    timing_before = timing_after;
+    timing_after = default_timing();
+    timing_write_first = pulse_start;
+    timing_settle = pulse_start + 32.0 * RCLK_PERIOD;
+    ring_wait(second_frame_served);
+    data = ring_data(first_frame_served);
+    if (data !== 16'h0000)
+      fail($sformatf("IRQ_ENABLE reads %04h in the first frame after the ring reset", data));
+    data = ring_data(second_frame_served);
+    if (data !== 16'd320)
+      fail($sformatf("H_ACTIVE reads %0d in the frame after the ring reset", data));
+
+    // every ring register back at its reset value, then the display restored before the next frame
+    expect_register(REG_CTRL, 16'h0000, "CTRL after the ring reset");
+    expect_register(REG_IRQ_STATUS, 16'h0000, "IRQ_STATUS after the ring reset");
+    expect_register(REG_V_ACTIVE, 16'd240, "V_ACTIVE after the ring reset");
+    expect_register(REG_V_BLANK_MIN, 16'd25, "V_BLANK_MIN after the ring reset");
+    expect_register(REG_LONGEST, 16'd885, "LONGEST_INTERVAL after the ring reset");
+    expect_register(REG_ET_MARGIN, 16'd8, "ET_MARGIN after the ring reset");
+    expect_register(REG_LINK_CTRL, 16'h0001, "LINK_CTRL after the ring reset");
+    expect_register(REG_BIST_CTRL, 16'h0000, "BIST_CTRL after the ring reset");
+    if (pins.IRQ !== 1'b0)
+      fail("IRQ high with IRQ_ENABLE back at 0");
+    write_timing(timing, 1'b0);
+    ring_write(REG_IRQ_ENABLE, 16'h001F);
+    wait_writes_done();
+    wait_active_shown();
+    check_all_status("after the ring reset");
+  endtask
+
+  // 7: one- and two-pixel columns over a band at the full link rate with the shortest framing
+  task run_narrow_columns();
+    timing_t timing;
+    int columns[$];
+    int widths[$];
+    int id;
+
+    timing = make_timing(320, 16, 24, 1, 100);
+    power_up(timing);
+    write_check_enable = 1'b1;
+    tb_pkg::log_enable = 1'b1;
+    fill_frame(71);
+
+    columns = '{0, 3, 161, 319, 3, 0, 318, 159, 2, 77, 200, 316};
+    widths = '{1, 1, 1, 1, 2, 2, 2, 2, 3, 2, 1, 4};
+    foreach (columns[i])
+      id = queue_rectangle(columns[i], 0, widths[i], 24, 72 + i);
+    id = queue_rectangle(255, 0, 2, 240, 90);
+    id = queue_rectangle(17, 0, 1, 240, 91);
+    wait_writes_done();
+    wait_active_shown();
+    if (model_lost_max != 0)
+      fail("model counts lost words");
+    check_all_status("narrow columns");
+  endtask
+
+  // 8: clipping at the right and bottom edges, and overlapping rectangles
+  task run_clipping();
+    timing_t wide;
+    timing_t tall;
+    update_t update;
+    int id;
+
+    wide = make_timing(320, 16, 8, 1, 60);
+    tall = make_timing(8, 16, 240, 1, 300);
+    power_up(wide);
+    write_check_enable = 1'b1;
+    tb_pkg::log_enable = 1'b1;
+    fill_frame(81);
+
+    id = queue_rectangle(318, 1, 4, 3, 82);
+    wait_writes_done();
+    wait_ns(4000.0);
+    check_crc(id, "right edge");
+    void'(queue_rectangle(300, 4, 40, 2, 83));
+    void'(queue_rectangle(0, 238, 8, 4, 84));
+    id = queue_rectangle(4000, 2, 200, 1, 85);
+    wait_writes_done();
+    wait_ns(4000.0);
+    check_crc(id, "beyond the right edge");
+    void'(queue_rectangle(2, 4090, 6, 10, 86));
+    void'(queue_rectangle(100, 300, 3, 2, 87));
+    void'(queue_rectangle(310, 6, 4000, 1, 88));
+    id = queue_rectangle(10, 3, 0, 2, 89);
+    wait_writes_done();
+    wait_ns(4000.0);
+    check_crc(id, "zero width");
+    id = queue_rectangle(10, 3, 5, 0, 90);
+    wait_writes_done();
+    wait_ns(4000.0);
+    check_crc(id, "zero height");
+    void'(queue_rectangle(319, 7, 1, 1, 91));
+    void'(queue_rectangle(316, 0, 4, 1, 92));
+
+    // overlaps, written in arrival order
+    void'(queue_rectangle(20, 2, 50, 4, 93));
+    void'(queue_rectangle(30, 3, 20, 4, 94));
+    void'(queue_rectangle(21, 2, 3, 1, 95));
+    void'(queue_rectangle(22, 5, 1, 2, 96));
+    wait_writes_done();
+    wait_active_shown();
+    wait_active_shown();
+    check_all_status("clipping");
+
+    // the bottom lines, shown in a narrow and tall frame
+    write_timing(tall);
+    wait_frames(1);
+    void'(queue_rectangle(1, 236, 3, 3, 97));
+    wait_writes_done();
+    wait_active_shown();
+    wait_active_shown();
+    check_counters("clipping, bottom");
+  endtask
+
+  // 9: header ECC, framing errors, lock loss, control symbols and link settings
+  task run_link_errors();
+    timing_t timing;
+    update_t update;
+    int id;
+
+    timing = make_timing(64, 16, 48, 2, 100);
+    power_up(timing);
+    write_check_enable = 1'b1;
+    tb_pkg::log_enable = 1'b1;
+
+    // an aborted whole frame never makes the frame valid
+    update = default_update();
+    update.pattern = 100;
+    update.error = ERROR_EU_EARLY;
+    update.error_line = 10;
+    void'(queue_update(update));
+    wait_writes_done();
+    wait_frames(1);
+    wait_ns(20000.0);
+    check_status("after an aborted whole frame");
+
+    // a whole frame with fill everywhere, scrambler resets, the longest framing and a corrected header
+    update = default_update();
+    update.pattern = 101;
+    update.fill_period = 7;
+    update.reset_inside = 1'b1;
+    update.framing = 16;
+    update.header_flip = 64'h0000_0000_0010_0000;
+    void'(queue_update(update));
+    wait_writes_done();
+    wait_active_shown();
+
+    // single errors in a check bit and in the overall parity, then uncorrectable headers
+    update = rectangle(1, 1, 9, 3, 102);
+    update.check_flip = 8'h08;
+    void'(queue_update(update));
+    update = rectangle(12, 2, 6, 2, 103);
+    update.check_flip = 8'h80;
+    void'(queue_update(update));
+    update = rectangle(20, 1, 10, 4, 104);
+    update.header_flip = 64'h0000_0100_0000_0001;
+    void'(queue_update(update));
+    update = rectangle(33, 1, 7, 3, 105);
+    update.header_flip = (64'd1 << 63) | (64'd1 << 4) | (64'd1 << 0);
+    void'(queue_update(update));
+    wait_writes_done();
+    wait_ns(4000.0);
+    check_counters("header errors");
+
+    // framing errors, each aborting its update
+    update = rectangle(0, 8, 13, 4, 106);
+    update.error = ERROR_LS_INDEX;
+    update.error_line = 2;
+    void'(queue_update(update));
+    update = rectangle(16, 8, 12, 3, 107);
+    update.error = ERROR_LE_INDEX;
+    update.error_line = 1;
+    void'(queue_update(update));
+    update = rectangle(30, 8, 9, 5, 108);
+    update.error = ERROR_SHORT_LINE;
+    update.error_line = 3;
+    void'(queue_update(update));
+    update = rectangle(42, 8, 7, 3, 109);
+    update.error = ERROR_LONG_LINE;
+    update.error_line = 0;
+    void'(queue_update(update));
+    update = rectangle(52, 8, 11, 4, 110);
+    update.error = ERROR_CONTROL_IN_LINE;
+    update.error_line = 2;
+    void'(queue_update(update));
+    update = rectangle(0, 16, 20, 4, 111);
+    update.error = ERROR_SS_EARLY;
+    update.error_line = 2;
+    void'(queue_update(update));
+    update = rectangle(24, 16, 20, 5, 112);
+    update.error = ERROR_EU_EARLY;
+    update.error_line = 3;
+    void'(queue_update(update));
+    wait_writes_done();
+    wait_ns(4000.0);
+    check_counters("framing errors");
+
+    // lock loss inside an update, then lock loss and an unknown control symbol between updates
+    update = rectangle(0, 24, 30, 4, 113);
+    update.error = ERROR_LOCK_LOSS;
+    update.error_line = 1;
+    void'(queue_update(update));
+    push_fill(12);
+    update = rectangle(32, 24, 30, 4, 114);
+    update.start_with_reset = 1'b1;
+    update.error = ERROR_UNKNOWN_BETWEEN_LINES;
+    update.error_line = 2;
+    update.framing = 9;
+    void'(queue_update(update));
+    push_fill(3);
+    push_symbol(SYMBOL_UNKNOWN, EVENT_UNKNOWN_CONTROL, -1);
+    push_fill(30);
+    push_symbol(SYMBOL_FILL, EVENT_LOCK_DROP, -1, 0);
+    push_fill(12);
+    update = rectangle(0, 30, 64, 3, 115);
+    update.start_with_reset = 1'b1;
+    void'(queue_update(update));
+    wait_writes_done();
+    wait_ns(4000.0);
+    check_counters("lock loss and control symbols");
+
+    // descrambling off
+    ring_write(REG_LINK_CTRL, 16'h0000);
+    link_go();
+    link_auto_sleep = 1'b0;
+    repeat (200) @(posedge pins.LCLK);
+    scramble_enable = 1'b0;
+    id = queue_rectangle(10, 36, 40, 5, 116);
+    wait_writes_done();
+    ring_write(REG_LINK_CTRL, 16'h0001);
+    repeat (200) @(posedge pins.LCLK);
+    scramble_enable = 1'b1;
+    push_symbol(SYMBOL_SR);
+    id = queue_rectangle(11, 42, 30, 3, 117);
+    wait_writes_done();
+    link_auto_sleep = 1'b1;
+    wait_active_shown();
+    wait_active_shown();
+    check_all_status("link errors");
+  endtask
+
+  // 10: refresh between the longest interval and the fastest rate
+  task measure_frames(input int count, output realtime period);
+    realtime first;
+    wait_frames(1);
+    first = frame_start_times[$];
+    wait_frames(count);
+    period = (frame_start_times[$] - first) / count;
+  endtask
+
+  task run_refresh();
+    timing_t lines;
+    timing_t short_frame;
+    timing_t full_line;
+    realtime period_slow;
+    realtime period_fast;
+    realtime line_period;
+    realtime boundary;
+    realtime first;
+    int id;
+
+    // frame lengths in lines at the default vertical timing, with short lines
+    lines = make_timing(1, 16, 240, 25, 885);
+    power_up(lines);
+    void'(queue_rectangle(0, 0, 1, 1, 120));
+    wait_frames(1);
+    first = frame_start_times[$];
+    wait_frames(1);
+    period_slow = frame_start_times[$] - first;
+    $display("refresh: longest interval %0d lines", $rtoi(period_slow / cycles(8 * 17) + 0.5));
+    if ($rtoi(period_slow / cycles(8 * 17) + 0.5) != 885)
+      fail("longest interval is not 885 lines");
+
+    // a completion in every frame gives the shortest frame
+    void'(queue_rectangle(1, 1, 1, 1, 121));
+    wait_frames(1);
+    first = frame_start_times[$];
+    void'(queue_rectangle(1, 2, 1, 1, 122));
+    wait_frames(1);
+    period_fast = frame_start_times[$] - first;
+    $display("refresh: shortest frame %0d lines", $rtoi(period_fast / cycles(8 * 17) + 0.5));
+    if ($rtoi(period_fast / cycles(8 * 17) + 0.5) != 265)
+      fail("shortest frame is not 265 lines");
+
+    // the default line
+    full_line = default_timing();
+    full_line.v_active = 2;
+    full_line.v_blank_min = 1;
+    full_line.longest = 4;
+    write_timing(full_line);
+    void'(queue_rectangle(1, 3, 1, 1, 123));
+    wait_frames(3);
+    line_period = (frame_start_times[$] - frame_start_times[frame_start_times.size() - 2]) / 4.0;
+    $display("refresh: line %0.3f us, frames of 885 lines at %0.2f Hz and of 265 lines at %0.2f Hz",
+             line_period / 1000.0, 1.0e9 / (885.0 * line_period), 1.0e9 / (265.0 * line_period));
+    if (1.0e9 / (885.0 * line_period) < 29.9 || 1.0e9 / (885.0 * line_period) > 30.1)
+      fail("slowest refresh is not 30 Hz");
+    if (1.0e9 / (265.0 * line_period) < 99.5 || 1.0e9 / (265.0 * line_period) > 100.5)
+      fail("fastest refresh is not 100 Hz");
+
+    // a completion during active lines is held until the minimum blank ends
+    short_frame = make_timing(96, 16, 16, 4, 40);
+    write_timing(short_frame);
+    wait_frames(2);
+    wait_lines(5);
+    id = queue_rectangle(2, 2, 3, 2, 122);
+    wait_line(short_frame.v_active + 1);
+    check_status("completion held", 0, 1);
+    wait_frames(1);
+    if (frame_start_times[$] - frame_start_times[frame_start_times.size() - 2] >
+        cycles(8.0 * 112 * (short_frame.v_active + short_frame.v_blank_min)) + 1.0)
+      fail("held completion did not start the frame at the end of the minimum blank");
+
+    // a completion in the minimum blank
+    wait_line(short_frame.v_active);
+    void'(queue_rectangle(2, 2, 3, 2, 123));
+    wait_frames(1);
+
+    // a completion and the longest interval on one line boundary start one frame
+    wait_line(short_frame.longest - 1);
+    wait_ns(cycles(8.0 * 112 * 0.4));
+    void'(queue_rectangle(4, 4, 1, 1, 124));
+    wait_frames(1);
+    boundary = frame_start_times[$];
+    wait_frames(1);
+    if (frame_start_times[$] - boundary < cycles(8.0 * 112 * short_frame.longest) - 1.0)
+      fail("a second frame started after the completion met the longest interval");
+    check_status("refresh", 0, 0);
+    check_counters("refresh");
+    check_irq("refresh");
+  endtask
+
+  // 11: early transport, scanout trailing the writes
+  task run_early_transport();
+    timing_t timing;
+    update_t update;
+    int id;
+
+    timing = make_timing(64, 16, 64, 2, 120);
+    power_up(timing);
+    write_check_enable = 1'b1;
+    tb_pkg::log_enable = 1'b1;
+    ring_write(REG_ET_MARGIN, 16'd2);
+    fill_frame(130);
+    wait_frames(1);
+
+    // lead and a whole-width update sent as the minimum blank begins
+    wait_line(timing.v_active);
+    update = rectangle(0, 0, 320, 64, 131);
+    update.lead = 1'b1;
+    update.et_margin = 2;
+    et_target_armed = 1'b1;
+    et_target_request = 1.0e12;
+    id = queue_update(update);
+    wait_frames(1);
+    if (!frame_shows_target)
+      fail("early-transport frame did not start after the request");
+    wait_active_shown();
+    et_target_armed = 1'b0;
+    clear_target();
+    wait_writes_done();
+
+    // the completion came during the trailing frame, so the next frame waits for the longest interval
+    wait_frames(1);
+    if (frame_start_times[$] - frame_start_times[frame_start_times.size() - 2] <
+        cycles(8.0 * 80 * timing.longest) - 1.0)
+      fail("the early-transport completion started a second frame");
+
+    // a short early-transport update inside a frame: its completion comes before the frame it requested
+    wait_lines(3);
+    update = rectangle(8, 4, 40, 1, 132);
+    update.lead = 1'b1;
+    update.lead_gap = 3;
+    update.et_margin = 2;
+    void'(queue_update(update));
+    wait_frames(2);
+
+    // a rectangle that does not directly follow the lead is a normal update
+    wait_line(timing.v_active);
+    update = rectangle(0, 0, 320, 64, 133);
+    update.lead = 1'b1;
+    update.lead_interrupted = 1'b1;
+    void'(queue_update(update));
+    wait_writes_done();
+    wait_active_shown();
+    check_all_status("early transport");
+  endtask
+
+  // 12: chip reset in the middle of traffic, each domain served from its first cycle after release
+  task run_chip_reset();
+    timing_t timing;
+    update_t update;
+    int id;
+    int frame;
+    bit [15:0] data;
+    realtime value_ns;
+
+    timing = make_timing(32, 16, 24, 2, 60);
+    power_up(timing);
+    write_check_enable = 1'b1;
+    tb_pkg::log_enable = 1'b1;
+    fill_frame(141);
+
+    // registers at their reset values, unused bits, other devices and unimplemented addresses
+    ring_write(REG_IRQ_ENABLE, 16'hFFFF);
+    expect_register(REG_IRQ_ENABLE, 16'h001F, "IRQ_ENABLE unused bits");
+    ring_write(REG_CTRL, 16'hFFF0);
+    expect_register(REG_CTRL, 16'h0000, "CTRL unused bits");
+    ring_write(REG_BIST_CTRL, 16'hFFFE);
+    expect_register(REG_BIST_CTRL, 16'h0000, "BIST_CTRL unused bits");
+    ring_write(REG_CHIP_ID, 16'h1234);
+    expect_register(REG_CHIP_ID, 16'h7C01, "CHIP_ID after a write");
+    ring_write(REG_UPDATE_COUNT, 16'h0055);
+    expect_register(REG_UPDATE_COUNT, model_update_count, "UPDATE_COUNT after a write");
+    begin
+      bit [7:0] unused_addresses[6];
+      unused_addresses = '{8'h0F, 8'h1B, 8'h1F, 8'h23, 8'h80, 8'hFF};
+      foreach (unused_addresses[i]) begin
+        frame = ring_enqueue(1'b0, unused_addresses[i], 16'h5A5A, 0);
+        frame = ring_enqueue(1'b1, unused_addresses[i], 16'hC3C3, 0);
+      end
+      for (int device = 0; device < 4; device++) begin
+        if (device == 1)
+          continue;
+        frame = ring_enqueue(1'b0, REG_CHIP_ID, 16'h0F0F, 0, device[1:0]);
+        frame = ring_enqueue(1'b1, REG_IRQ_ENABLE, 16'h0000, 0, device[1:0]);
+      end
+      ring_wait(frame);
+    end
+    expect_register(REG_IRQ_ENABLE, 16'h001F, "IRQ_ENABLE after writes to other devices");
+
+    // counters cleared by COUNT_CLEAR
+    ring_write(REG_CTRL, 16'h0008);
+    expect_register(REG_CTRL, 16'h0000, "CTRL after COUNT_CLEAR");
+    wait_ns(RING_SETTLE_NS);
+    model_update_count = 0;
+    model_ecc_corrected = 0;
+    model_header_errors = 0;
+    model_framing_errors = 0;
+    model_lost_min = 0;
+    model_lost_max = 0;
+    model_clipped = 0;
+    frame_starts = 0;
+    frame_start_times.delete();
+    expect_register(REG_UPDATE_COUNT, 16'h0000, "UPDATE_COUNT after COUNT_CLEAR");
+    check_counters("after COUNT_CLEAR");
+
+    // pins.RST_N in the middle of a burst, a ring frame and scanout
+    update = default_update();
+    update.pattern = 142;
+    id = queue_update(update);
+    wait_words(id, 2500);
+    frame = ring_enqueue(1'b0, REG_H_ACTIVE, 16'h0000, 1);
+    wait_rclk(9);
+    #(37.7);
+    write_check_enable = 1'b0;
+    chip_reset(310.0);
+    flush_expected_writes();
+    write_check_enable = 1'b1;
+
+    // first frame and first symbol after the release: sampled at the third rising edge of each clock
+    fork
+      begin
+        @(posedge pins.RCLK);
+        @(posedge pins.RCLK);
+        frame = ring_enqueue(1'b0, REG_V_ACTIVE, 16'h0000, 1);
+      end
+      begin
+        link_go();
+        @(posedge pins.LCLK);
+        @(posedge pins.LCLK);
+        scrambler_restart = 1'b1;
+        update = default_update();
+        update.pattern = 143;
+        id = send_update(update);
+      end
+    join
+    ring_wait(frame);
+    if (ring_data(frame) !== 16'd240)
+      fail($sformatf("V_ACTIVE reads %0d in the first frame after RST_N", ring_data(frame)));
+    write_timing(timing);
+    ring_write(REG_IRQ_ENABLE, 16'h001F);
+    for (int address = 0; address < 8'h23; address++)
+      if (implemented(address) && address != REG_IRQ_STATUS && !(address >= REG_STATUS && address <= REG_CLIPPED))
+        expect_register(address, ring_register[address], "register after RST_N");
+    wait_writes_done();
+    wait_active_shown();
+    check_all_status("after RST_N");
+  endtask
+
+  // watchdog and run selection
+  real watchdog_us = 60000.0;
+
+  task watchdog();
+    #1.0;
+    #(watchdog_us * 1000.0);
+    $display("BENCH FAIL watchdog after %0.1f us in run %s", watchdog_us, test_name);
+    $finish;
+  endtask
+
+  task main();
+    #0.01;
+    $display("run %s, CLK period %0.3f ns", test_name, clk_period);
+    case (test_name)
+      "workload": run_workload();
+      "mbist": run_mbist();
+      "link_sleep": run_link_sleep();
+      "core_reset": run_core_reset();
+      "link_reset": run_link_reset();
+      "ring_reset": run_ring_reset();
+      "narrow_columns": run_narrow_columns();
+      "clipping": run_clipping();
+      "link_errors": run_link_errors();
+      "refresh": run_refresh();
+      "early_transport": run_early_transport();
+      "chip_reset": run_chip_reset();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    wait_ns(2000.0);
+    read_logs();
+    if (tb_pkg::guard_violations > 0)
+      fail($sformatf("%0d accesses in A_BIST_EN guard cycles", tb_pkg::guard_violations));
+    $display("run %s: %0d pixels checked, %0d ring frames, %0d updates", test_name, pixels_checked,
+             ring_frames.size(), updates.size());
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+endclass
+
+module tcon_tb;
+  tcon_pins pins ();
+
+  lemongrass_tcon dut (
+    .LCLK(pins.LCLK),
+    .LINK_SYM(pins.LINK_SYM),
+    .LINK_LOCK(pins.LINK_LOCK),
+    .PCLK(pins.PCLK),
+    .PIX(pins.PIX),
+    .DE(pins.DE),
+    .HSYNC(pins.HSYNC),
+    .VSYNC(pins.VSYNC),
+    .CLK(pins.CLK),
+    .RST_N(pins.RST_N),
+    .TEST_MODE(pins.TEST_MODE),
+    .SCAN_EN(pins.SCAN_EN),
+    .RCLK(pins.RCLK),
+    .RING_IN(pins.RING_IN),
+    .RING_OUT(pins.RING_OUT),
+    .IRQ(pins.IRQ)
+  );
+
+  tcon_bench bench;
+
+  initial begin
+    bench = new(pins);
+    void'($value$plusargs("test=%s", bench.test_name));
+    void'($value$plusargs("period_ns=%f", bench.clk_period));
+    tb_pkg::clk_period_ns = bench.clk_period;
+    bench.init_registers();
+    bench.init_reads();
+    fork
+      bench.clk_generator();
+      bench.lclk_generator();
+      bench.rclk_generator();
+      bench.link_driver();
+      bench.ring_driver();
+      bench.pclk_edges();
+      bench.east_changes();
+      bench.pclk_watch();
+      bench.reset_fall();
+      bench.display_checker();
+      bench.watchdog();
+      bench.main();
+    join_none
+  end
+
+endmodule
