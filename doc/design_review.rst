@@ -110,3 +110,38 @@ The following cases were found by a second reading of the plan against the requi
      - serious
      - FIFO entries are read and discarded during MBIST, and only an update whose START entry was read after MBIST can set the frame valid.
      - mbist run
+
+Review of the ten-engine change
+===============================
+
+The change of ``BIST_ENGINES`` from 5 to 10 was reviewed by reading the requirements and the changed plan and working concrete cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR16
+     - In the first March C- element all ten macros write in every cycle for 2048 cycles (24 us), and the macro's typical Liberty view gives 155.4 pJ per write, so the macros draw 10 x 155.4 pJ x 85 MHz / 1.2 V = 110 mA, not the 98 mA of the 139 pJ mean. A grid sized to 36 mV at 98 mA then drops 36 x 110 / 98 = 40 mV on each rail for the whole element.
+     - serious
+     - The grid is sized for 110 mA of macro current plus the standard cells, because an element of 24 us is static for the grid. The MBIST workload also includes an update burst on the link, which the plan allows during MBIST.
+     - IR-drop script of the project on the routed design, with the activity of the first March element of the mbist run and a concurrent burst
+   * - DR17
+     - The first synthesis gave 18,991 logic cells (buffers and ties excluded) with five engines, and five more engines at about 110 cells each make 19,541, which is 11,459 cells (37%) short of the specification's 31,000. The whole accepted range of 5 to 10 engines moves the size by only 550 cells (1.8%), while the standard-cell area of 0.85 mm2, the 4.00 mm die, the channel heights, the 5,200 scan flops, the chains of 870 and the five clock tree levels all rest on 31,000 cells.
+     - serious
+     - The plan gives the cell count per unit after scan insertion, clock tree and repair, and traces the gap to the function (for example logic that synthesis removed because its outputs reach no pin). A gap that the function does not explain is recorded as a missed target with its cause, because no logic may be added to reach a size. The sizes are derived again from the measured count. With the same mean cell area, 19,541 cells take about 0.54 mm2, so the core is 3.24 mm, the die 3.91 mm and each channel about 366 um between macro edges, and about 3,260 flops need only four clock tree levels.
+     - cell count and utilization in the floorplan check of the placed design, in CI, and the table of runs
+   * - DR18
+     - The names table still plans ``BIST_ENGINES`` at 5, and the bench figures still plan ``mbist_cycles`` at about 40,970 (41,250 at the pins), while ten engines take 20,480 + about 10 = 20,490 cycles (20,490 + 2 x 136 = 20,762 at the pins). A netlist built with five engines takes 40,970 cycles and still meets the limit of 42,000, so the mbist run cannot tell which was built.
+     - minor
+     - The names table gives 10, the bench figures plan about 20,490 cycles (about 20,762 at the pins), and the mbist run fails when ``mbist_cycles`` exceeds 20,480 plus the guard cycles that the plan counts, besides the specification's limit.
+     - mbist run on RTL and on the final netlist
+   * - DR19
+     - The plan holds the current in the supply pads to the kit's DC limits, but the I/O library's datasheets give only area and leakage for ``sg13g2_IOPadVdd`` and ``sg13g2_IOPadVss``, and the technology LEF gives only densities per layer. The pad-current script therefore has no limit to compare against, so it cannot run and must fail.
+     - minor
+     - The plan states the limits it uses. The pad's ``vdd`` pin on TopMetal2 toward the core is 65 um wide, which at the LEF's 16 mA/um carries about 1 A, against about 28 mA per VDD pad in the first March element if the four pads share 110 mA. The plan also states how it reads the density of 0.4 given for Via1 to Via4. Taken per square micron of cut, as LEF defines it, that is 0.014 mA per Via4 cut, and 11 mA per macro rail would need about 760 cuts.
+     - pad and strap current script of the project on the routed design

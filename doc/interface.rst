@@ -290,9 +290,9 @@ Panel timing
 
 Scanout sends one pixel per ``PCLK`` cycle.
 A line is ``H_ACTIVE`` pixels with ``DE`` high followed by ``H_BLANK`` pixels with ``DE`` low.
-``HSYNC`` is high for ``H_SYNC_WIDTH`` pixels, starting ``H_SYNC_START`` pixels after the last active pixel of the line.
+``HSYNC`` is high for ``H_SYNC_WIDTH`` pixels from pixel ``H_ACTIVE + H_SYNC_START`` of the line, counting the first active pixel as 0.
 A frame is ``V_ACTIVE`` active lines followed by a vertical blank of whole lines.
-``VSYNC`` is high for ``V_SYNC_WIDTH`` lines, starting ``V_SYNC_START`` lines after the last active line, and changes with ``HSYNC``'s line boundary (the first pixel of a line).
+``VSYNC`` is high for ``V_SYNC_WIDTH`` lines from line ``V_ACTIVE + V_SYNC_START`` of the frame, counting the first active line as 0, and changes at the first pixel of a line.
 During blank lines ``DE`` is low.
 ``PIX`` is 0 whenever ``DE`` is low.
 Active line ``y`` shows frame lines 0 to ``V_ACTIVE`` - 1 and pixels 0 to ``H_ACTIVE`` - 1 from the frame memory.
@@ -310,7 +310,8 @@ A frame start clears the request.
 When a completion and the longest interval fall on the same line boundary, one frame starts.
 
 Timing registers are sampled at each frame start, so a ring write to them takes effect with the next frame.
-After a reset of the core the timing starts at the first line of a vertical blank.
+After a reset of the core the timing starts at the first line of a vertical blank, which runs with the reset values of the timing registers.
+The values written over the ring take effect at the first frame start.
 
 Early transport
 ---------------
@@ -402,6 +403,8 @@ Registers
 
 All registers are 16 bits.
 Unused bits read 0 and ignore writes.
+A write to a read-only register is acknowledged and has no effect.
+``BIST_CTRL.START`` and ``CTRL.COUNT_CLEAR`` written while ``CTRL.CORE_RESET`` is 1 have no effect.
 Counters are 16 bits, saturate at 0xFFFF and are cleared by ``CTRL.COUNT_CLEAR`` and by a reset of the core.
 Status values are read from copies in the ring's clock domain, which follow the core within 16 RCLK cycles.
 Configuration written over the ring reaches the core within 16 RCLK cycles, also after a reset of the core, and reaches the link domain while LCLK runs.

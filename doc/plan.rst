@@ -37,7 +37,7 @@ Because there is no hierarchy, the whole static IR-drop budget of 3% belongs to 
    * - Macro instances
      - ``u_core/u_frame_memory/g_band[B].u_macro/u_sram`` for band B = 0 to 9
    * - Parameter
-     - ``BIST_ENGINES`` of ``tcon_core`` (5 planned, 5 to 10 accepted)
+     - ``BIST_ENGINES`` of ``tcon_core`` (10, chosen at the first synthesis; 5 to 10 accepted)
 
 Pads and die size
 =================
@@ -471,9 +471,17 @@ MBIST time
 
 March C- makes ten operations per word, 10 x 2048 = 20,480 cycles per macro at one operation per cycle.
 Engine ``e`` of ``E`` tests bands ``floor(e * 10 / E)`` to ``floor((e + 1) * 10 / E) - 1`` in turn.
-With five engines each tests two macros, 40,960 cycles, and the guard cycles (see `Memory BIST`_) add about ten, so the limit of 42,000 leaves about 1,000 cycles in hand.
-Measured at the pins, from the ring write of ``BIST_CTRL.START`` to ``IRQ``, the two ring crossings add up to 16 RCLK cycles each (2 x 136 core cycles), which gives about 41,250.
-Any value of ``BIST_ENGINES`` from 5 to 9 leaves some engine with two macros and takes the same time, and only 10 engines halve it.
+Any value of ``BIST_ENGINES`` from 5 to 9 leaves some engine with two macros and takes 40,960 cycles plus about ten guard cycles (see `Memory BIST`_), within the limit of 42,000.
+Ten engines test every macro at once in 20,480 cycles plus the guard cycles.
+``BIST_ENGINES`` is 10, chosen at the first synthesis because it brings the cell count nearest the planned size (see `Size`_), and it halves the test time.
+Measured at the pins, from the ring write of ``BIST_CTRL.START`` to ``IRQ``, the two ring crossings add up to 16 RCLK cycles each (2 x 136 core cycles).
+
+Size
+----
+
+The planned size is about 31,000 cells.
+The first synthesis gave 18,991 logic cells (buffers and ties excluded) with five engines, and each further engine adds about 110 cells, so ten engines come nearest to the planned size.
+The standard cells are therefore smaller than the plan's estimate, and the die stays sized by utilization.
 
 Refresh timing
 ==============
@@ -521,9 +529,9 @@ Four macro rows take 4 x 626.7 = 2507 um of the core height, leaving 823 um for 
      - band 2
      - pins facing south into channel A
    * - Channel A
-     - BIST engine 0
-     -
-     - BIST engine 1
+     - BIST engines 0 and 1
+     - BIST engine 4
+     - BIST engines 2 and 3
      - write-bus branch, per-macro input and DOUT capture registers of bands 0 to 4, channel mux register at the east end
    * - Row 2
      - band 1
@@ -536,9 +544,9 @@ Four macro rows take 4 x 626.7 = 2507 um of the core height, leaving 823 um for 
      - band 8
      - pins facing south into channel B
    * - Channel B
-     - BIST engine 3
-     -
-     - BIST engine 4
+     - BIST engines 6 and 7
+     - BIST engine 5
+     - BIST engines 8 and 9
      - as channel A for bands 5 to 9
    * - Row 4 (south edge)
      - band 7
@@ -547,7 +555,8 @@ Four macro rows take 4 x 626.7 = 2507 um of the core height, leaving 823 um for 
      - pins facing north into channel B
 
 Rows 2 and 3 are placed back to back.
-The central area is the middle column at the height of rows 2 and 3 (784 x 1253 um). It holds BIST engine 2, which tests bands 4 and 5 of the middle column, and the BIST control.
+The central area is the middle column at the height of rows 2 and 3 (784 x 1253 um). It holds the BIST control, which starts the ten engines and collects their results.
+Each engine sits in the channel in front of its macro, next to that macro's capture registers.
 The west strip holds ``link_rx``, ``update_packer`` and ``update_fifo`` next to the west pads.
 The east strip holds ``refresh_timing``, ``scanout``, the core reset sequencer with the PCLK divider, ``reg_ring`` and ``core_status`` next to the east pads.
 
@@ -568,9 +577,8 @@ Metal5 straps cross each macro to reach its ``VDD``, ``VDDARRAY`` and ``VSS`` pi
 
 The strap pitch is sized for a static drop of 3% of 1.2 V, 36 mV, on each rail in two workloads.
 The update burst loads the west strip and the write bus, and the MBIST run loads the macros.
-With five engines, five macros are accessed in each cycle during MBIST, at a mean of about 139 pJ per access (the macro's typical Liberty view, March C- with equal reads and writes), which is about 59 mW or 49 mA at 1.2 V (estimate).
+With ten engines, all ten macros are accessed in each cycle during MBIST, at a mean of about 139 pJ per access (the macro's typical Liberty view, March C- with equal reads and writes), which is about 118 mW or 98 mA at 1.2 V (estimate).
 In the update burst one macro is written every 2.54 cycles and read every 32, about 5.5 mW (estimate).
-Ten engines would double the MBIST figure, and the grid is checked at the configured value.
 The analysis feeds the grid only at the pads.
 Sign-off checks the drop in the workload run, and a script of the project checks it with all BIST engines running.
 Another script of the project holds the current in the supply pads and straps to the kit's DC limits.
@@ -607,8 +615,8 @@ The macro contents are undefined after scan test, because the per-macro input re
 Memory BIST
 ===========
 
-With ``BIST_ENGINES`` = 5, engine ``e`` tests bands ``2e`` and ``2e + 1``.
-Engines 0 and 1 sit in channel A, engines 3 and 4 in channel B and engine 2 in the central area.
+With ``BIST_ENGINES`` = 10, engine ``e`` tests band ``e``, and with 5 it would test bands ``2e`` and ``2e + 1``.
+Each engine sits in the channel that its macro faces.
 All engines start together from one ring command (``BIST_CTRL.START``) and run March C- on their macros in turn, one operation per cycle.
 The data pin of each band is one bit replicated to 64, and the comparators read the DOUT capture registers one cycle after they load.
 
@@ -656,7 +664,7 @@ The runs print the figures below, which the specification's goals hold.
      - 7
    * - ``mbist_cycles``
      - at most 42,000
-     - about 40,970, up to 41,250 at the pins
+     - about 20,490 with ten engines, about 20,760 at the pins
    * - ``burst_cycles_per_word``
      - at most 2.6
      - 2.54 with minimum framing

@@ -12,6 +12,7 @@ module refresh_timing
   input  logic [7:0]     written_line,
   input  logic           written_line_valid,
   input  logic           update_done,
+  input  logic           frame_valid,
 
   output logic           frame_start,
   output logic           status_active,
@@ -100,39 +101,58 @@ module refresh_timing
   end
 
   // early transport
+  // There is no early transport while the frame is invalid, so the update that makes it valid is
+  // always followed by a frame that shows it. An update is trailed once a frame starts after its
+  // early request; if scanout then reaches a line that is not written yet, the mark is dropped
+  // and the completion requests a frame as usual.
   logic       early_update;
   logic       early_waiting;
   logic       early_requested;
-  logic       early_overtaken;
+  logic       early_trailed;
   logic [8:0] early_threshold;
+  logic [7:0] last_written;
+  logic       overtaken;
 
   assign early_request = early_waiting && written_line_valid && 9'(written_line) >= early_threshold;
-  assign done_request = update_done && !(early_update && early_requested && early_overtaken);
+  assign done_request = update_done && !(early_update && early_requested && early_trailed);
+  assign overtaken = line_active && 8'(v_count) >= last_written;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_written <= '0;
+    end else if (update_start) begin
+      last_written <= update_top;
+    end else if (written_line_valid) begin
+      last_written <= written_line;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       early_update <= 1'b0;
       early_waiting <= 1'b0;
       early_requested <= 1'b0;
-      early_overtaken <= 1'b0;
+      early_trailed <= 1'b0;
       early_threshold <= '0;
     end else if (update_start) begin
-      early_update <= update_early;
-      early_waiting <= update_early;
+      early_update <= update_early && frame_valid;
+      early_waiting <= update_early && frame_valid;
       early_requested <= 1'b0;
-      early_overtaken <= 1'b0;
-      early_threshold <= 9'(update_top) + 9'(active.et_margin);
+      early_trailed <= 1'b0;
+      early_threshold <= 9'(update_top) + ((timing_config.et_margin == '0) ? 9'd1 : 9'(timing_config.et_margin));
     end else if (update_done) begin
       early_update <= 1'b0;
       early_waiting <= 1'b0;
       early_requested <= 1'b0;
-      early_overtaken <= 1'b0;
+      early_trailed <= 1'b0;
     end else if (early_request) begin
       early_waiting <= 1'b0;
       early_requested <= 1'b1;
-      early_overtaken <= start_now;
+      early_trailed <= start_now;
     end else if (early_requested && start_now) begin
-      early_overtaken <= 1'b1;
+      early_trailed <= 1'b1;
+    end else if (early_trailed && overtaken) begin
+      early_trailed <= 1'b0;
     end
   end
 

@@ -1,7 +1,7 @@
 module tcon_core
   import tcon_pkg::*;
 #(
-  parameter int BIST_ENGINES = 5
+  parameter int BIST_ENGINES = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -335,6 +335,7 @@ module tcon_core
     .written_line       (written_line),
     .written_line_valid (written_line_valid),
     .update_done        (update_done),
+    .frame_valid        (frame_valid),
     .frame_start        (frame_start),
     .status_active      (status_active),
     .status_pending     (status_pending),

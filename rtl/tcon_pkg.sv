@@ -134,17 +134,18 @@ package tcon_pkg;
     logic [7:0] et_margin;
   } timing_config_t;
 
-  localparam timing_config_t TIMING_DEFAULT = '{
-    h_active: 9'd320,
-    h_blank: 10'd80,
-    h_sync_start: 10'd8,
-    h_sync_width: 10'd32,
-    v_active: 8'd240,
-    v_blank_min: 10'd25,
-    v_sync_start: 10'd2,
-    v_sync_width: 10'd4,
-    longest_interval: 10'd885,
-    et_margin: 8'd8
+  // positional, because Icarus reads no named members in a parameter
+  localparam timing_config_t TIMING_DEFAULT = {
+    9'd320,
+    10'd80,
+    10'd8,
+    10'd32,
+    8'd240,
+    10'd25,
+    10'd2,
+    10'd4,
+    10'd885,
+    8'd8
   };
 
   // core status as copied to the ring
