@@ -61,7 +61,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mbist",
+      "+test=link_sleep",
+      "+test=core_reset",
+      "+test=link_reset",
+      "+test=ring_reset",
+      "+test=narrow_columns",
+      "+test=clipping",
+      "+test=link_errors",
+      "+test=refresh",
+      "+test=early_transport",
+      "+test=chip_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -132,6 +132,9 @@ module tcon_core
   logic [11:0]      rect_height;
   logic             rect_early;
   logic             line_start;
+  logic             line_first;
+  logic [1:0]       pixel_last;
+  logic [1:0]       pixel_received;
   logic [1:0]       pixel_valid;
   logic [1:0][15:0] pixel_data;
   logic             update_complete;
@@ -153,6 +156,9 @@ module tcon_core
     .rect_height             (rect_height),
     .rect_early              (rect_early),
     .line_start              (line_start),
+    .line_first              (line_first),
+    .pixel_last              (pixel_last),
+    .pixel_received          (pixel_received),
     .pixel_valid             (pixel_valid),
     .pixel_data              (pixel_data),
     .update_complete         (update_complete),
@@ -184,6 +190,9 @@ module tcon_core
     .rect_height             (rect_height),
     .rect_early              (rect_early),
     .line_start              (line_start),
+    .line_first              (line_first),
+    .pixel_last              (pixel_last),
+    .pixel_received          (pixel_received),
     .pixel_valid             (pixel_valid),
     .pixel_data              (pixel_data),
     .update_complete         (update_complete),

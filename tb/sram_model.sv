@@ -180,6 +180,13 @@ module RM_IHPSG13_1P_2048x64_c2_bm_bist (
     end
   endtask
 
+  // datasheet rule: no access in the cycle before and the cycle after A_BIST_EN changes, so
+  // A_MEN and A_BIST_MEN must be low at the edge that launches the change and at the next edge
+  realtime last_edge_ns = -1.0e9;
+  bit last_edge_enabled = 1'b0;
+  realtime change_ns = -1.0e9;
+  logic bist_enable_seen = 1'b0;
+
   // the port is chosen by A_BIST_EN as sampled at the clock edge
   always @(posedge A_CLK) begin
     if (A_BIST_EN === 1'b0)
@@ -190,13 +197,6 @@ module RM_IHPSG13_1P_2048x64_c2_bm_bist (
     if (A_BIST_EN === 1'b1)
       access(A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM, 1'b1);
   end
-
-  // datasheet rule: no access in the cycle before and the cycle after A_BIST_EN changes, so
-  // A_MEN and A_BIST_MEN must be low at the edge that launches the change and at the next edge
-  realtime last_edge_ns = -1.0e9;
-  bit last_edge_enabled = 1'b0;
-  realtime change_ns = -1.0e9;
-  logic bist_enable_seen = 1'b0;
 
   always @(posedge A_CLK or posedge A_BIST_CLK) begin
     bit enabled;

@@ -26,7 +26,7 @@ package tb_pkg;
 
   // functional accesses, written data is the stored word after the write
   bit log_enable = 1'b0;
-  macro_access_t access_log[BANDS][$];
+  macro_access_t access_log[int][$];
 
   // A_BIST_EN edges over all macros
   int bist_rises = 0;

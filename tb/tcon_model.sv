@@ -26,10 +26,7 @@ package tcon_model;
     EVENT_PACKET,
     EVENT_COMPLETE,
     EVENT_ABORT,
-    EVENT_ET_EARLY,
-    EVENT_ET_LATE,
-    EVENT_MARK,
-    EVENT_LOCK_DROP,
+EVENT_LOCK_DROP,
     EVENT_UNKNOWN_CONTROL
   } event_kind_t;
 
@@ -54,6 +51,7 @@ package tcon_model;
     bit [63:0] value;
     bit [3:0] lanes;
     bit uncertain;
+    bit early_request;
   } link_symbol_t;
 
   typedef struct {
@@ -68,6 +66,10 @@ package tcon_model;
     bit lead_interrupted;
     int framing;
     int fill_period;
+    int fill_count;
+    int pause_line;
+    int pause_symbols;
+    bit hold_end;
     bit reset_inside;
     bit start_with_reset;
     int pattern;
@@ -90,6 +92,47 @@ package tcon_model;
     int words;
   } update_t;
 
+  typedef struct {
+    int h_active;
+    int h_blank;
+    int h_sync_start;
+    int h_sync_width;
+    int v_active;
+    int v_blank_min;
+    int v_sync_start;
+    int v_sync_width;
+    int longest;
+  } timing_t;
+
+  // DE, HSYNC and VSYNC at pixel h of line v of a frame; a sync starts the given number of
+  // pixels or lines after the end of the active part
+  function automatic bit [2:0] panel_controls(input timing_t timing, input int h, input int v);
+    bit de;
+    bit hsync;
+    bit vsync;
+    de = v < timing.v_active && h < timing.h_active;
+    hsync = h >= timing.h_active + timing.h_sync_start &&
+            h < timing.h_active + timing.h_sync_start + timing.h_sync_width;
+    vsync = v >= timing.v_active + timing.v_sync_start &&
+            v < timing.v_active + timing.v_sync_start + timing.v_sync_width;
+    return {de, hsync, vsync};
+  endfunction
+
+  // frame start at the boundary after a number of lines: 0 not allowed, 1 with a pending request,
+  // 2 in any case
+  function automatic int frame_start_rule(input timing_t timing, input int lines_done);
+    if (lines_done < timing.v_active + timing.v_blank_min)
+      return 0;
+    if (lines_done >= timing.longest)
+      return 2;
+    return 1;
+  endfunction
+
+  // a completed update sets the frame valid when it covers the frame, lost no words and its
+  // packet came after the last core reset or MBIST
+  function automatic bit sets_frame_valid(input update_t update, input bit words_lost, input bit packet_after_reset);
+    return update.whole_frame && !words_lost && packet_after_reset;
+  endfunction
 
   // scrambler: eight LFSR steps per symbol, first output into data bit 0
   function automatic bit [15:0] scrambler_advance(input bit [15:0] state, output bit [7:0] key);
@@ -120,19 +163,6 @@ package tcon_model;
     bit [6:0] check;
     check = header_syndrome_bits(header);
     return {(^header) ^ (^check), check};
-  endfunction
-
-  function automatic int header_position(input int header_bit);
-    int index;
-    index = 0;
-    for (int position = 1; position <= 71; position++) begin
-      if ((position & (position - 1)) != 0) begin
-        if (index == header_bit)
-          return position;
-        index++;
-      end
-    end
-    return -1;
   endfunction
 
   // receiver outcome: 0 accepted, 1 accepted after correction, 2 uncorrectable
@@ -192,18 +222,6 @@ package tcon_model;
     return mask;
   endfunction
 
-
-
-
-
-
-
-
-
-
-
-
-
   function automatic update_t default_update();
     update_t update;
     update.kind = TYPE_RECTANGLE;
@@ -217,6 +235,10 @@ package tcon_model;
     update.lead_interrupted = 1'b0;
     update.framing = 6;
     update.fill_period = 0;
+    update.fill_count = 1;
+    update.pause_line = -1;
+    update.pause_symbols = 0;
+    update.hold_end = 1'b0;
     update.reset_inside = 1'b0;
     update.start_with_reset = 1'b0;
     update.pattern = 1;
@@ -238,8 +260,6 @@ package tcon_model;
     update.words = 0;
     return update;
   endfunction
-
-
 
   // frame store and link stream of the reference model
   class tcon_reference;
@@ -286,7 +306,7 @@ package tcon_model;
 
     // returns the stored word after the write
     static function bit [63:0] store_write(input int index, input bit [63:0] value, input bit [3:0] lanes,
-                                              input realtime now, input bit uncertain);
+                                           input realtime now, input bit uncertain);
       bit [63:0] mask;
       bit [63:0] merged;
       mask = lane_mask(lanes);
@@ -311,7 +331,7 @@ package tcon_model;
     endfunction
 
     static function bit store_pixel_ok(input int x, input int y, input realtime now, input realtime window,
-                                          input bit [15:0] observed);
+                                       input bit [15:0] observed);
       int index;
       int lane;
       index = store_index(x, y);
@@ -336,8 +356,8 @@ package tcon_model;
     endfunction
 
     static function void push_symbol(input bit [8:0] symbol, input event_kind_t kind = EVENT_NONE,
-                                        input int update = -1, input int index = 0, input bit [63:0] value = 64'd0,
-                                        input bit [3:0] lanes = 4'b0000, input bit uncertain = 1'b0);
+                                     input int update = -1, input int index = 0, input bit [63:0] value = 64'd0,
+                                     input bit [3:0] lanes = 4'b0000, input bit uncertain = 1'b0);
       link_symbol_t entry;
       entry.symbol = symbol;
       entry.kind = kind;
@@ -346,15 +366,12 @@ package tcon_model;
       entry.value = value;
       entry.lanes = lanes;
       entry.uncertain = uncertain;
+      entry.early_request = 1'b0;
       link_stream.push_back(entry);
     endfunction
 
     static function void push_data(input bit [7:0] data);
       push_symbol({1'b0, data});
-    endfunction
-
-    static function void push_mark(input int mark);
-      push_symbol(SYMBOL_FILL, EVENT_MARK, -1, mark);
     endfunction
 
     static function void push_fill(input int count);
@@ -363,7 +380,7 @@ package tcon_model;
     endfunction
 
     static function void push_packet(input bit [63:0] header, input bit [7:0] check, input event_kind_t kind,
-                                        input int update);
+                                     input int update);
       push_symbol(SYMBOL_SS);
       for (int byte_index = 0; byte_index < 8; byte_index++)
         push_data(header[8 * byte_index +: 8]);
@@ -390,8 +407,8 @@ package tcon_model;
       bit [15:0] red_crc;
       bit [15:0] green_crc;
       bit [15:0] blue_crc;
-      int early_line;
-      int late_line;
+      int request_line;
+      bit request_pending;
       bit stop;
 
       id = updates.size();
@@ -412,8 +429,10 @@ package tcon_model;
       red_crc = 16'hFFFF;
       green_crc = 16'hFFFF;
       blue_crc = 16'hFFFF;
-      early_line = (update.et_margin - 1 < update.height - 1) ? update.et_margin - 1 : update.height - 1;
-      late_line = (update.et_margin < update.height - 1) ? update.et_margin : update.height - 1;
+      // the early-transport request comes with the first word written on line Y + ET_MARGIN or below,
+      // a margin of 0 acting as 1
+      request_line = (update.et_margin < 1) ? 1 : update.et_margin;
+      request_pending = update.early;
 
       if (update.start_with_reset)
         push_symbol(SYMBOL_SR);
@@ -496,12 +515,18 @@ package tcon_model;
           push_data(pixel[7:0]);
           data_count++;
           if (update.fill_period > 0 && data_count % update.fill_period == 0)
-            push_symbol(SYMBOL_FILL);
+            push_fill(update.fill_count);
           if (update.reset_inside && line == 0 && column == update.width / 2)
             push_symbol(SYMBOL_SR);
+          if (line == update.pause_line && column == update.width / 2)
+            push_fill(update.pause_symbols);
 
           if (word_done) begin
             push_symbol({1'b0, pixel[15:8]}, EVENT_WORD, id, index, word_value, word_lanes, line_uncertain);
+            if (request_pending && line >= request_line) begin
+              link_stream[$].early_request = 1'b1;
+              request_pending = 1'b0;
+            end
             update.words++;
             word_lanes = 4'b0000;
             word_value = 64'd0;
@@ -510,7 +535,7 @@ package tcon_model;
           end
           data_count++;
           if (update.fill_period > 0 && data_count % update.fill_period == 0)
-            push_symbol(SYMBOL_FILL);
+            push_fill(update.fill_count);
         end
 
         if (update.error_line == line && update.error == ERROR_LONG_LINE) begin
@@ -530,8 +555,7 @@ package tcon_model;
           continue;
         end
 
-        push_symbol(SYMBOL_LE, (update.early && line == early_line) ? EVENT_ET_EARLY :
-                               (update.early && line == late_line) ? EVENT_ET_LATE : EVENT_NONE, id);
+        push_symbol(SYMBOL_LE);
         if (update.error == ERROR_LE_INDEX && update.error_line == line) begin
           push_data(8'(line + 1));
           push_symbol({1'b0, 8'((line + 1) >> 8)}, update.header_accepted ? EVENT_ABORT : EVENT_NONE, id);
@@ -545,11 +569,7 @@ package tcon_model;
           continue;
         end
         push_data(line[7:0]);
-        if (update.early && line == early_line && early_line == late_line) begin
-          push_symbol({1'b0, line[15:8]}, EVENT_ET_LATE, id);
-        end else begin
-          push_data(line[15:8]);
-        end
+        push_data(line[15:8]);
       end
 
       if (!stop) begin
@@ -561,7 +581,9 @@ package tcon_model;
         end else if (update.error == ERROR_EU_EARLY) begin
           push_symbol(SYMBOL_EU, update.header_accepted ? EVENT_ABORT : EVENT_NONE, id);
         end else begin
-          push_symbol(SYMBOL_EU, update.completes ? EVENT_COMPLETE : EVENT_NONE, id);
+          // a held end is sent later by the caller
+          if (!update.hold_end)
+            push_symbol(SYMBOL_EU, update.completes ? EVENT_COMPLETE : EVENT_NONE, id);
         end
       end
 

@@ -23,57 +23,15 @@ endinterface
 
 class tcon_bench extends tcon_reference;
 
-  virtual tcon_pins pins;
-
-  function new(virtual tcon_pins bench_pins);
-    pins = bench_pins;
-  endfunction
-  real clk_period = 11.765;
-  string test_name = "workload";
-  bit lclk_running = 1'b1;
-  event lclk_wake;
-
-  function void link_go();
-    lclk_running = 1'b1;
-    ->lclk_wake;
-  endfunction
-
-  // clocks
-  task clk_generator();
-    real high;
-    real low;
-    high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
-    low = clk_period - high;
-    forever begin
-      #(low) pins.CLK = 1'b1;
-      #(high) pins.CLK = 1'b0;
-    end
-  endtask
-
-  task lclk_generator();
-    #3.3;
-    forever begin
-      while (!lclk_running)
-        @(lclk_wake);
-      pins.LCLK = 1'b1;
-      #5.556;
-      pins.LCLK = 1'b0;
-      #5.555;
-    end
-  endtask
-
-  task rclk_generator();
-    #7.0;
-    forever begin
-      pins.RCLK = 1'b1;
-      #50.0;
-      pins.RCLK = 1'b0;
-      #50.0;
-    end
-  endtask
-
   localparam real LCLK_PERIOD = 11.111;
   localparam real RCLK_PERIOD = 100.0;
+
+  // a domain released by a two-stage synchronizer serves from the third rising edge of its clock
+  // after RST_N rises
+  localparam int FIRST_SERVED_EDGE = 3;
+
+  // ten engines test every macro at once: 20,480 cycles and about ten guard cycles
+  localparam int MBIST_CYCLES_MAX = 20490;
 
   // register map
   localparam bit [7:0] REG_CHIP_ID = 8'h00;
@@ -112,27 +70,26 @@ class tcon_bench extends tcon_reference;
   localparam int IRQ_BIST_DONE = 3;
   localparam int IRQ_FRAME_VALID = 4;
 
-  typedef struct {
-    int h_active;
-    int h_blank;
-    int h_sync_start;
-    int h_sync_width;
-    int v_active;
-    int v_blank_min;
-    int v_sync_start;
-    int v_sync_width;
-    int longest;
-  } timing_t;
 
+  virtual tcon_pins pins;
+  real clk_period = 11.765;
+  string test_name = "workload";
+
+  function new(virtual tcon_pins bench_pins);
+    pins = bench_pins;
+  endfunction
 
   // reporting
   int errors = 0;
-  int notes = 0;
 
+  // a run ends at its twentieth error, so a broken design does not run into the watchdog
   function void fail(input string text);
     errors++;
-    if (errors <= 40)
-      $display("%t ERROR %s", $realtime, text);
+    $display("%t ERROR %s", $realtime, text);
+    if (errors >= 20) begin
+      $display("BENCH FAIL %0d errors in run %s", errors, test_name);
+      $finish;
+    end
   endfunction
 
   function void note(input string text);
@@ -154,6 +111,11 @@ class tcon_bench extends tcon_reference;
   bit [15:0] ring_register[256];
   bit [15:0] ring_reset_value[256];
   int model_update_count;
+  int model_update_extra;
+  bit [15:0] model_bist_status;
+  bit [15:0] model_bist_fail;
+  int open_update = -1;
+  int held_update = -1;
   int model_ecc_corrected;
   int model_header_errors;
   int model_framing_errors;
@@ -161,6 +123,7 @@ class tcon_bench extends tcon_reference;
   int model_lost_min;
   int model_lost_max;
   int model_clipped;
+  int model_clipped_extra;
   bit [15:0] model_crc[3];
   bit model_crc_known;
   int frame_starts;
@@ -197,11 +160,14 @@ class tcon_bench extends tcon_reference;
   // early transport
   realtime et_early_ns[int];
   realtime et_late_ns[int];
+  bit early_active[int];
+  bit overtaken[int];
   bit et_target_armed = 1'b0;
   realtime et_target_request = 1.0e12;
 
   // interrupt bits: latest event and latest clear
   realtime irq_event_ns[5];
+  realtime irq_maybe_ns[5];
   realtime irq_clear_ns[5];
 
   // display timing as written and as applied at frame starts
@@ -225,7 +191,7 @@ class tcon_bench extends tcon_reference;
   endfunction
 
   function timing_t make_timing(input int h_active, input int h_blank, input int v_active,
-                                          input int v_blank_min, input int longest);
+                                input int v_blank_min, input int longest);
     timing_t timing;
     timing = default_timing();
     timing.h_active = h_active;
@@ -250,6 +216,11 @@ class tcon_bench extends tcon_reference;
 
   function void model_reset_core();
     model_update_count = 0;
+    model_update_extra = 0;
+    model_bist_status = 16'h0000;
+    model_bist_fail = 16'h0000;
+    open_update = -1;
+    held_update = -1;
     model_ecc_corrected = 0;
     model_header_errors = 0;
     model_framing_errors = 0;
@@ -257,6 +228,7 @@ class tcon_bench extends tcon_reference;
     model_lost_min = 0;
     model_lost_max = 0;
     model_clipped = 0;
+    model_clipped_extra = 0;
     model_crc_known = 1'b1;
     model_crc[0] = 16'h0000;
     model_crc[1] = 16'h0000;
@@ -266,10 +238,13 @@ class tcon_bench extends tcon_reference;
   endfunction
 
   function void model_reset_ring();
+    irq_hold = 1'b0;
+    irq_enable_ns = $realtime;
     for (int address = 0; address < 256; address++)
       ring_register[address] = ring_reset_value[address];
     for (int irq_bit = 0; irq_bit < 5; irq_bit++) begin
       irq_event_ns[irq_bit] = -1.0e9;
+      irq_maybe_ns[irq_bit] = -1.0e9;
       irq_clear_ns[irq_bit] = $realtime;
     end
   endfunction
@@ -384,7 +359,8 @@ class tcon_bench extends tcon_reference;
     return 2;
   endfunction
 
-  // link driver
+  // link driver; LCLK runs only while the link is awake
+  bit lclk_running = 1'b1;
   bit [15:0] scrambler_state = 16'hFFFF;
   bit scramble_enable = 1'b1;
   bit link_lock_level = 1'b1;
@@ -395,10 +371,12 @@ class tcon_bench extends tcon_reference;
   int in_flight_count = 0;
   realtime last_symbol_ns = 0.0;
   int link_idle_cycles = 0;
-  realtime mark_ns[int];
-  event mark_seen;
   event link_cycle;
-  event link_idle;
+
+  function void link_go();
+    lclk_running = 1'b1;
+    link_idle_cycles = 0;
+  endfunction
 
   function bit [8:0] encode_symbol(input bit [8:0] symbol);
     bit [7:0] key;
@@ -433,21 +411,23 @@ class tcon_bench extends tcon_reference;
       link_capture(in_flight[i], now);
     in_flight_count = 0;
     ->link_cycle;
-    if (link_stream.size() == 0 && lock_drop_cycles == 0)
-      ->link_idle;
     if (link_auto_sleep && link_stream.size() == 0 && link_idle_cycles >= 40 && lock_drop_cycles == 0)
       lclk_running = 1'b0;
   endfunction
+
+  // symbols for the next cycle, driven by the caller with a nonblocking assignment at this edge
+  bit [26:0] link_symbols = {3{SYMBOL_FILL}};
+  bit link_lock_out = 1'b0;
 
   function void link_drive();
     link_symbol_t entry;
     if (lock_drop_cycles > 0) begin
       lock_drop_cycles--;
-      pins.LINK_LOCK = 1'b0;
-      pins.LINK_SYM = {$urandom} % (1 << 27);
+      link_lock_out = 1'b0;
+      link_symbols = {$urandom} % (1 << 27);
       return;
     end
-    pins.LINK_LOCK = link_lock_level;
+    link_lock_out = link_lock_level;
     if (scrambler_restart) begin
       scrambler_restart = 1'b0;
       scrambler_state = 16'hFFFF;
@@ -461,7 +441,7 @@ class tcon_bench extends tcon_reference;
         entry = link_stream.pop_front();
       else
         entry = idle_symbol();
-      pins.LINK_SYM[9 * slot +: 9] = encode_symbol(entry.symbol);
+      link_symbols[9 * slot +: 9] = encode_symbol(entry.symbol);
       in_flight[in_flight_count] = entry;
       in_flight_count++;
     end
@@ -472,13 +452,14 @@ class tcon_bench extends tcon_reference;
   typedef struct {
     int address;
     bit [63:0] value;
+    bit [63:0] known;
     bit [63:0] alternative;
     bit alternative_valid;
     bit optional;
     realtime capture;
     int update;
   } expected_write_t;
-  expected_write_t expected_writes[tb_pkg::BANDS][$];
+  expected_write_t expected_writes[int][$];
 
   function void link_capture(input link_symbol_t entry, input realtime now);
     if (entry.update != -2)
@@ -488,6 +469,8 @@ class tcon_bench extends tcon_reference;
       EVENT_PACKET: packet_captured(entry.update, now);
       EVENT_COMPLETE: update_completed(entry.update, now);
       EVENT_ABORT: begin
+        if (entry.update == open_update)
+          open_update = -1;
         model_framing_errors++;
         irq_event(IRQ_LINK_ERROR, now);
       end
@@ -502,25 +485,21 @@ class tcon_bench extends tcon_reference;
           irq_event(IRQ_LINK_ERROR, now);
         end
       end
-      EVENT_ET_EARLY: begin
-        et_early_ns[entry.update] = now;
-        if (et_target_armed)
-          et_target_request = now;
-      end
-      EVENT_ET_LATE: begin
-        et_late_ns[entry.update] = now + cycles(REQUEST_LATENCY);
-        if (!et_early_ns.exists(entry.update))
-          et_early_ns[entry.update] = now;
-        add_request(et_early_ns[entry.update], et_late_ns[entry.update], 1'b0);
-        if (et_target_armed && et_target_request > 1.0e11)
-          et_target_request = now;
-      end
-      EVENT_MARK: begin
-        mark_ns[entry.index] = now;
-        ->mark_seen;
-      end
       default: ;
     endcase
+    if (entry.early_request)
+      early_request_captured(entry.update, now);
+  endfunction
+
+  // the early-transport request, set when the frame memory writes this word
+  function void early_request_captured(input int id, input realtime now);
+    if (!early_active.exists(id) || !early_active[id])
+      return;
+    et_early_ns[id] = now;
+    et_late_ns[id] = now + cycles(REQUEST_LATENCY);
+    add_request(et_early_ns[id], et_late_ns[id], 1'b0);
+    if (et_target_armed)
+      et_target_request = now;
   endfunction
 
   function void word_captured(input link_symbol_t entry, input realtime now);
@@ -531,11 +510,14 @@ class tcon_bench extends tcon_reference;
     if (bist_running && !bist_cleared && bist_finished())
       bist_clear_store();
     loss = loss_state(now);
+    if (entry.update == held_update && now >= disrupt_start_min)
+      loss = (now > disrupt_start_max) ? 1 : 2;
     if (!words_seen.exists(entry.update))
       words_seen[entry.update] = 0;
     words_seen[entry.update]++;
     if (loss == 3) begin
       model_lost_max++;
+      irq_maybe_ns[IRQ_LINK_ERROR] = now;
       return;
     end
     if (!update_lost_min.exists(entry.update)) begin
@@ -553,12 +535,14 @@ class tcon_bench extends tcon_reference;
     if (loss == 2) begin
       update_lost_max[entry.update]++;
       model_lost_max++;
+      irq_maybe_ns[IRQ_LINK_ERROR] = now;
     end
     stored = store_write(entry.index, entry.value, entry.lanes, now, entry.uncertain || loss == 2);
     if (write_check_enable) begin
       band = entry.index / MACRO_WORDS;
       expected.address = entry.index % MACRO_WORDS;
       expected.value = stored;
+      expected.known = lane_mask(store_known[entry.index]);
       expected.alternative = store_alternative[entry.index];
       expected.alternative_valid = store_alternative_valid[entry.index];
       expected.optional = entry.uncertain || loss == 2;
@@ -586,6 +570,12 @@ class tcon_bench extends tcon_reference;
 
   function void packet_captured(input int id, input realtime now);
     packet_time[id] = now;
+    open_update = updates[id].header_accepted ? id : -1;
+
+    // while the frame is not valid an update after a lead is a normal one
+    early_active[id] = updates[id].early && valid_state == 1;
+    if (updates[id].early && valid_state == 2)
+      note($sformatf("update %0d starts while the frame-valid state is uncertain", id));
     if (!updates[id].header_accepted) begin
       model_header_errors++;
       irq_event(IRQ_LINK_ERROR, now);
@@ -598,12 +588,26 @@ class tcon_bench extends tcon_reference;
     int lost_min;
     int lost_max;
     bit after_disruption;
-    if (now >= disrupt_start_max && now < disrupt_end_min) begin
+    if (id == open_update)
+      open_update = -1;
+    lost_min = update_lost_min.exists(id) ? update_lost_min[id] : 0;
+    lost_max = update_lost_max.exists(id) ? update_lost_max[id] : 0;
+
+    // an update ending in a core reset is aborted, and one that MBIST cut may or may not complete
+    if (id != held_update && now >= disrupt_start_max && now < disrupt_end_min) begin
       note($sformatf("update %0d ends while the core is held", id));
       return;
     end
-    lost_min = update_lost_min.exists(id) ? update_lost_min[id] : 0;
-    lost_max = update_lost_max.exists(id) ? update_lost_max[id] : 0;
+    if (id == held_update) begin
+      note($sformatf("update %0d, cut by MBIST, may or may not complete", id));
+      model_update_extra++;
+      model_crc_known = 1'b0;
+      if (updates[id].clipped)
+        model_clipped_extra++;
+      irq_maybe_ns[IRQ_UPDATE_DONE] = now;
+      add_request(now, 1.0e12, 1'b1);
+      return;
+    end
     model_update_count++;
     model_crc[0] = updates[id].crc_red;
     model_crc[1] = updates[id].crc_green;
@@ -614,8 +618,8 @@ class tcon_bench extends tcon_reference;
     irq_event(IRQ_UPDATE_DONE, now);
 
     // start request, with the early-transport exception
-    if (updates[id].early && et_late_ns.exists(id)) begin
-      if (frame_starts_between(et_late_ns[id] - cycles(DECISION_LEAD), now) > 0)
+    if (early_active.exists(id) && early_active[id] && et_late_ns.exists(id) && !overtaken.exists(id)) begin
+      if (frame_starts_between(et_late_ns[id] + cycles(DECISION_LEAD), now) > 0)
         ;
       else if (frame_starts_between(et_early_ns[id], now) == 0)
         add_request(now, now + cycles(REQUEST_LATENCY), 1'b0);
@@ -628,7 +632,7 @@ class tcon_bench extends tcon_reference;
     // frame valid
     after_disruption = packet_time.exists(id) && packet_time[id] > disrupt_end_max;
     if (updates[id].whole_frame && valid_state != 1) begin
-      if (lost_max == 0 && after_disruption) begin
+      if (sets_frame_valid(updates[id], lost_max != 0, after_disruption)) begin
         set_valid(1, now, now + cycles(VALID_LATENCY));
         irq_event(IRQ_FRAME_VALID, now);
       end else if (lost_min == 0 && packet_time.exists(id) && packet_time[id] > disrupt_end_min) begin
@@ -638,8 +642,7 @@ class tcon_bench extends tcon_reference;
     end
   endfunction
 
-  // ring master: bits are driven 10 ns after pins.RCLK rises and pins.RING_OUT is judged 50 ns after the
-  // rising edge at which a bit sampled three edges earlier must be driven
+  // ring master
   typedef struct {
     bit write;
     bit [1:0] device;
@@ -666,13 +669,10 @@ class tcon_bench extends tcon_reference;
   ring_bit_t ring_queue[$];
   ring_bit_t ring_flight[$];
   realtime last_reset_fall = -1.0e9;
-  realtime ring_reset_start = -1.0e9;
   bit irq_history[$];
-  int ring_edges = 0;
-  event ring_frame_done;
 
   function int ring_enqueue(input bit write, input bit [7:0] address, input bit [15:0] data,
-                                      input int serve = -1, input bit [1:0] device = 2'b01);
+                            input int serve = -1, input bit [1:0] device = 2'b01);
     ring_frame_t frame;
     ring_bit_t ring_bit;
     int id;
@@ -716,10 +716,8 @@ class tcon_bench extends tcon_reference;
     if (!pins.RST_N || last_reset_fall > ring_bit.driven) begin
       if (tb_pkg::checks_enabled && observed !== 1'b0)
         fail("RING_OUT not 0 during or after chip reset");
-      if (ring_bit.frame >= 0) begin
+      if (ring_bit.frame >= 0)
         ring_frames[ring_bit.frame].broken = 1'b1;
-        ->ring_frame_done;
-      end
       return;
     end
     if (ring_bit.frame < 0) begin
@@ -745,20 +743,26 @@ class tcon_bench extends tcon_reference;
       frame.done = 1'b1;
     end
     ring_frames[ring_bit.frame] = frame;
-    if (frame.done)
-      ->ring_frame_done;
   endfunction
 
+  // RING_OUT and IRQ are taken just before each rising edge; a bit driven at one edge is
+  // sampled at the next, and returns at the third edge after that, so it is judged five edges later
   realtime ring_edge_ns = 0.0;
+  bit ring_bit_out = 1'b0;
   event rclk_edge;
 
   function void ring_edge();
     ring_edge_ns = $realtime;
-    ring_edges++;
+    irq_history.push_back(pins.IRQ);
+    if (irq_history.size() > 8)
+      void'(irq_history.pop_front());
+    if (ring_flight.size() >= 5)
+      ring_judge(ring_flight.pop_front(), pins.RING_OUT);
+    irq_check();
+    pclk_check();
     ->rclk_edge;
   endfunction
 
-  // a bit driven now is sampled at the next rising edge
   function void ring_drive();
     ring_bit_t ring_bit;
     if (ring_queue.size() > 0 && pins.RST_N) begin
@@ -770,6 +774,10 @@ class tcon_bench extends tcon_reference;
     end
     ring_bit.driven = $realtime;
     if (ring_bit.frame >= 0) begin
+      // the model learns of a write only after its ACK, so IRQ is not judged meanwhile
+      if (ring_bit.position == 27 && ring_frames[ring_bit.frame].write &&
+          ring_frames[ring_bit.frame].address inside {REG_CTRL, REG_IRQ_STATUS, REG_IRQ_ENABLE})
+        irq_hold = 1'b1;
       if (ring_bit.position == 0)
         ring_frames[ring_bit.frame].start_ns = ring_edge_ns + RCLK_PERIOD;
       if (ring_bit.position == 11)
@@ -777,22 +785,14 @@ class tcon_bench extends tcon_reference;
       if (ring_bit.position == 27)
         ring_frames[ring_bit.frame].write_ns = ring_edge_ns + RCLK_PERIOD;
     end
-    pins.RING_IN = ring_bit.value;
+    ring_bit_out = ring_bit.value;
     ring_flight.push_back(ring_bit);
   endfunction
 
-  function void ring_sample();
-    irq_history.push_back(pins.IRQ);
-    if (irq_history.size() > 8)
-      void'(irq_history.pop_front());
-    if (ring_flight.size() > 4)
-      ring_judge(ring_flight.pop_front(), pins.RING_OUT);
-    pclk_check();
-  endfunction
-
+  // waits on bench events are polled, because a wait on a class event costs every time step
   task ring_wait(input int id);
     while (!ring_frames[id].done && !ring_frames[id].broken)
-      @(ring_frame_done);
+      #(RCLK_PERIOD);
   endtask
 
   function bit [15:0] ring_data(input int id);
@@ -824,6 +824,7 @@ class tcon_bench extends tcon_reference;
   function void ring_written(input int id);
     bit [7:0] address;
     bit [15:0] data;
+    irq_hold = 1'b0;
     if (!ring_frames[id].acknowledged || !ring_frames[id].write)
       return;
     address = ring_frames[id].address;
@@ -834,6 +835,8 @@ class tcon_bench extends tcon_reference;
           irq_clear_ns[irq_bit] = ring_frames[id].write_ns;
       return;
     end
+    if (address == REG_IRQ_ENABLE)
+      irq_enable_ns = ring_frames[id].write_ns;
     if (write_mask(address) != 16'h0000)
       ring_register[address] = data & write_mask(address);
   endfunction
@@ -874,7 +877,6 @@ class tcon_bench extends tcon_reference;
   realtime burst_last_write = 0.0;
   int burst_update = -1;
   int burst_words = 0;
-  int unexpected_writes = 0;
 
   function void check_write(input int band, input tb_pkg::macro_access_t access);
     expected_write_t expected;
@@ -884,7 +886,9 @@ class tcon_bench extends tcon_reference;
     while (expected_writes[band].size() > 0) begin
       expected = expected_writes[band][0];
       if (expected.address == access.address &&
-          (access.data == expected.value || (expected.alternative_valid && access.data == expected.alternative))) begin
+          ((access.data & expected.known) == (expected.value & expected.known) ||
+           (expected.alternative_valid &&
+            (access.data & expected.known) == (expected.alternative & expected.known)))) begin
         void'(expected_writes[band].pop_front());
         if (measure_latency) begin
           latency = $rtoi($ceil((access.time_ns - expected.capture) / clk_period - 0.001));
@@ -909,7 +913,6 @@ class tcon_bench extends tcon_reference;
         break;
       void'(expected_writes[band].pop_front());
     end
-    unexpected_writes++;
     if (expected_writes[band].size() > 0)
       fail($sformatf("macro %0d written at word %0d with %h, expected word %0d with %h", band, access.address,
                      access.data, expected_writes[band][0].address, expected_writes[band][0].value));
@@ -950,11 +953,11 @@ class tcon_bench extends tcon_reference;
     return 1'b0;
   endfunction
 
-  // east outputs: once running, pins.PCLK is high for exactly four pins.CLK cycles and low for exactly four
-  // (longer only while the core is held in reset), and pins.PIX, pins.DE, pins.HSYNC and pins.VSYNC change only at the
-  // second rising pins.CLK edge after the edge that raises pins.PCLK. The only other changes allowed are to
-  // all zero: while pins.RST_N is low, and at the edge that lowers pins.PCLK while a requested core reset is
-  // taking hold. While the core is held, pins.PCLK and the east outputs are 0.
+  // east outputs: once running, PCLK is high for exactly four CLK cycles and low for exactly four
+  // (longer only while the core is held in reset), and PIX, DE, HSYNC and VSYNC change only at the
+  // second rising CLK edge after the edge that raises PCLK. The only other changes allowed are to
+  // all zero: while RST_N is low, and at the edge that lowers PCLK while a requested core reset is
+  // taking hold. While the core is held, PCLK and the east outputs are 0.
   bit core_reset_requested = 1'b0;
   bit pclk_held = 1'b1;
   realtime pclk_rise_ns = -1.0e9;
@@ -1013,10 +1016,49 @@ class tcon_bench extends tcon_reference;
     last_edge = (pclk_rise_ns > pclk_fall_ns) ? pclk_rise_ns : pclk_fall_ns;
     if (!pins.RST_N || (core_reset_requested && pins.PCLK === 1'b0 && $realtime - last_edge > cycles(4.5)))
       pclk_held = 1'b1;
-    if (pclk_held && pins.PCLK !== 1'b0)
+    if (pclk_held && pins.PCLK !== 1'b0 && $realtime - last_reset_fall > 1.0)
       fail("PCLK not 0 while the core is in reset");
     if (pins.RST_N && !pclk_held && $realtime - last_edge > cycles(4.5))
       fail("PCLK stopped");
+  endfunction
+
+  // IRQ against the model on every RCLK cycle: 1 when an enabled bit is surely set, 0 when every
+  // enabled bit is surely clear, and not judged otherwise
+  realtime irq_enable_ns = -1.0e9;
+  bit irq_hold = 1'b0;
+
+  function int irq_expected(input realtime now);
+    bit [4:0] enable;
+    bit all_clear;
+    enable = ring_register[REG_IRQ_ENABLE][4:0];
+    if (irq_hold || now < irq_enable_ns + 2.0 * RCLK_PERIOD)
+      return 2;
+    all_clear = 1'b1;
+    for (int irq_bit = 0; irq_bit < 5; irq_bit++) begin
+      if (!enable[irq_bit])
+        continue;
+      if (irq_event_ns[irq_bit] >= irq_clear_ns[irq_bit] && irq_event_ns[irq_bit] + RING_SETTLE_NS <= now)
+        return 1;
+      if (irq_event_ns[irq_bit] + RING_SETTLE_NS >= irq_clear_ns[irq_bit] ||
+          irq_maybe_ns[irq_bit] + RING_SETTLE_NS >= irq_clear_ns[irq_bit] ||
+          now < irq_clear_ns[irq_bit] + 2.0 * RCLK_PERIOD)
+        all_clear = 1'b0;
+    end
+    return all_clear ? 0 : 2;
+  endfunction
+
+  function void irq_check();
+    int expected;
+    if (!tb_pkg::checks_enabled)
+      return;
+    if (!pins.RST_N) begin
+      if ($realtime - last_reset_fall > RCLK_PERIOD && pins.IRQ !== 1'b0)
+        fail("IRQ high while RST_N is low");
+      return;
+    end
+    expected = irq_expected($realtime);
+    if (expected != 2 && pins.IRQ !== expected[0])
+      fail($sformatf("IRQ %b, expected %0d from IRQ_STATUS and IRQ_ENABLE", pins.IRQ, expected));
   endfunction
 
   function void reset_falling();
@@ -1028,20 +1070,21 @@ class tcon_bench extends tcon_reference;
       fail("outputs not 0 one nanosecond after RST_N fell");
   endfunction
 
-  // display checker, sampling 1 ns after each PCLK rise as the panel does
+  // display checker, sampling at each PCLK rise as the panel does
   timing_t active_timing;
   bit display_locked = 1'b0;
   bit first_frame = 1'b1;
   int display_h = 0;
   int display_v = 0;
   int de_low_run = 0;
+  bit hsync_previous = 1'b0;
   realtime core_release_ns = 0.0;
   bit frame_shows_target = 1'b0;
   realtime active_changes[$];
   bit active_levels[$];
-  event frame_started;
+  int line_events = 0;
   int frame_events = 0;
-  event line_started;
+
   int display_errors = 0;
   int pixels_checked = 0;
   int scan_latency_min = 1000;
@@ -1051,10 +1094,7 @@ class tcon_bench extends tcon_reference;
 
   function void display_fail(input string text);
     display_errors++;
-    if (display_errors <= 12)
-      fail(text);
-    else
-      errors++;
+    fail(text);
   endfunction
 
   function int line_length(input timing_t timing);
@@ -1098,7 +1138,6 @@ class tcon_bench extends tcon_reference;
     display_locked = 1'b1;
     first_frame = 1'b0;
     frame_events++;
-    ->frame_started;
   endfunction
 
   function void check_pixel(input realtime now, input bit [15:0] pixel);
@@ -1126,12 +1165,13 @@ class tcon_bench extends tcon_reference;
                              (frame_shows_target && target_lanes[index][lane]) ? target_value[index][16 * lane +: 16] :
                              store_pixel(display_h, display_v), frame_shows_target ? " (trailing frame)" : ""));
 
-    // scanout latency: the pad register loads two edges after the pins.PCLK rise before this sample, and
-    // the read address register loads two edges before the macro read edge that the model logs
+    // scanout latency: the pad register loads two edges after the PCLK rise before this sample, and
+    // the read address register loads two edges before the macro read edge that the model logs, so
+    // the latency is the edges from the read edge to the pad load plus two
     if (measure_scanout && lane == 0 && last_read_ns.exists(index)) begin
       realtime load_ns;
       int edges;
-      load_ns = now - 1.0 - 6.0 * clk_period;
+      load_ns = now - 6.0 * clk_period;
       if (load_ns - last_read_ns[index] < cycles(64)) begin
         edges = $rtoi((load_ns - last_read_ns[index]) / clk_period + 0.5) + 2;
         scan_latency_samples++;
@@ -1167,13 +1207,24 @@ class tcon_bench extends tcon_reference;
       if (!de_now && pixel_now !== 16'h0000)
         display_fail($sformatf("PIX %h while DE is low", pixel_now));
 
+      // after a reset the timing starts at the first blank line with the reset values, so the
+      // first HSYNC fixes the position; after a timing write too close to a frame start the next
+      // frame start does, seen as DE rising after more than a line of blank
       if (!display_locked) begin
-        if (de_now && (first_frame || de_low_run > line_length(timing_before) && de_low_run > line_length(timing_after))) begin
-          if (first_frame && !request_possible(now) && now - core_release_ns < 0.5 * cycles(8 * 17 * 30))
-            display_fail("first frame after reset started without a request");
+        if (first_frame && hsync_now && !hsync_previous && !de_now) begin
+          active_timing = default_timing();
+          display_h = active_timing.h_active + active_timing.h_sync_start;
+          display_v = active_timing.v_active;
+          display_locked = 1'b1;
+          first_frame = 1'b0;
+        end else if (!first_frame && de_now && de_low_run > line_length(timing_before) &&
+                     de_low_run > line_length(timing_after)) begin
           frame_start(now);
         end else begin
+          if (first_frame && de_now)
+            display_fail("DE high before the first HSYNC after a reset");
           de_low_run = de_now ? 0 : de_low_run + 1;
+          hsync_previous = hsync_now;
           return;
         end
       end else begin
@@ -1181,8 +1232,8 @@ class tcon_bench extends tcon_reference;
         if (display_h == line_length(active_timing)) begin
           display_h = 0;
           lines_done = display_v + 1;
-          minimum_done = lines_done >= active_timing.v_active + active_timing.v_blank_min;
-          longest_done = lines_done >= active_timing.longest;
+          minimum_done = frame_start_rule(active_timing, lines_done) >= 1;
+          longest_done = frame_start_rule(active_timing, lines_done) == 2;
           if (lines_done == active_timing.v_active)
             record_active(now, 1'b0);
           if (de_now) begin
@@ -1199,17 +1250,16 @@ class tcon_bench extends tcon_reference;
               display_fail($sformatf("no frame start after %0d lines with a request pending", lines_done));
             display_v = lines_done;
           end
-          ->line_started;
+          line_events++;
         end
-        if (!display_locked)
+        if (!display_locked) begin
+          hsync_previous = hsync_now;
           return;
+        end
       end
 
-      expect_de = display_v < active_timing.v_active && display_h < active_timing.h_active;
-      expect_hsync = display_h >= active_timing.h_active + active_timing.h_sync_start &&
-                     display_h < active_timing.h_active + active_timing.h_sync_start + active_timing.h_sync_width;
-      expect_vsync = display_v >= active_timing.v_active + active_timing.v_sync_start &&
-                     display_v < active_timing.v_active + active_timing.v_sync_start + active_timing.v_sync_width;
+      hsync_previous = hsync_now;
+      {expect_de, expect_hsync, expect_vsync} = panel_controls(active_timing, display_h, display_v);
       if (de_now !== expect_de)
         display_fail($sformatf("DE %b at pixel %0d of line %0d", de_now, display_h, display_v));
       if (hsync_now !== expect_hsync)
@@ -1240,11 +1290,11 @@ class tcon_bench extends tcon_reference;
   endtask
 
   task wait_clk(input int count);
-    repeat (count) @(posedge pins.CLK);
+    #(count * clk_period);
   endtask
 
   task wait_rclk(input int count);
-    repeat (count) @(posedge pins.RCLK);
+    #(count * RCLK_PERIOD);
   endtask
 
   function int queue_update(input update_t update);
@@ -1255,7 +1305,7 @@ class tcon_bench extends tcon_reference;
   endfunction
 
   function update_t rectangle(input int x, input int y, input int width, input int height,
-                                        input int pattern);
+                              input int pattern);
     update_t update;
     update = default_update();
     update.x = x;
@@ -1267,15 +1317,15 @@ class tcon_bench extends tcon_reference;
   endfunction
 
   function int queue_rectangle(input int x, input int y, input int width, input int height,
-                                         input int pattern);
+                               input int pattern);
     return queue_update(rectangle(x, y, width, height, pattern));
   endfunction
 
   task wait_link_idle();
     link_go();
-    do
-      @(link_cycle);
-    while (link_stream.size() > 0 || lock_drop_cycles > 0);
+    while (link_stream.size() > 0 || lock_drop_cycles > 0)
+      #(10.0 * LCLK_PERIOD);
+    #(3.0 * LCLK_PERIOD);
   endtask
 
   task wait_writes_done();
@@ -1294,23 +1344,26 @@ class tcon_bench extends tcon_reference;
   task wait_words(input int id, input int count);
     link_go();
     while (!words_seen.exists(id) || words_seen[id] < count)
-      @(link_cycle);
+      #(10.0 * LCLK_PERIOD);
   endtask
 
   task wait_frames(input int count);
     int target;
     target = frame_events + count;
     while (frame_events < target)
-      @(frame_started);
+      #(500.0);
   endtask
 
   task wait_lines(input int count);
-    repeat (count) @(line_started);
+    int target;
+    target = line_events + count;
+    while (line_events < target)
+      #(RCLK_PERIOD);
   endtask
 
   task wait_line(input int line);
     do
-      @(line_started);
+      wait_lines(1);
     while (display_v != line);
   endtask
 
@@ -1318,15 +1371,17 @@ class tcon_bench extends tcon_reference;
   task wait_active_shown();
     wait_frames(1);
     while (display_locked && display_v < active_timing.v_active)
-      @(line_started);
+      wait_lines(1);
   endtask
 
   task stop_lclk_after(input int cycles_after);
     link_auto_sleep = 1'b0;
+    while ($realtime < last_symbol_ns + (cycles_after - 3) * LCLK_PERIOD)
+      #(LCLK_PERIOD);
     while ($realtime < last_symbol_ns + cycles_after * LCLK_PERIOD - 1.0)
-      @(posedge pins.LCLK);
+      @(link_cycle);
     lclk_running = 1'b0;
-    @(negedge pins.LCLK);
+    #6.0;
   endtask
 
   function void link_truncate();
@@ -1366,11 +1421,16 @@ class tcon_bench extends tcon_reference;
     display_locked = 1'b0;
     first_frame = 1'b1;
     de_low_run = 0;
+    hsync_previous = 1'b0;
     frame_shows_target = 1'b0;
   endfunction
 
-  // pins.RST_N held low for a while, at a time that is on no clock edge
+  // RST_N held low for a while, at a time that is on no clock edge
   task chip_reset(input real low_ns = 230.0);
+    bit checking;
+    checking = write_check_enable;
+    read_logs();
+    write_check_enable = 1'b0;
     pins.RST_N = 1'b0;
     set_valid(0, $realtime, $realtime);
     disrupt_start_min = $realtime;
@@ -1390,7 +1450,10 @@ class tcon_bench extends tcon_reference;
     timing_write_first = -1.0e9;
     timing_settle = -1.0e9;
     scramble_enable = 1'b1;
+    read_logs();
     flush_expected_writes();
+    write_check_enable = checking;
+    link_go();
     pins.RST_N = 1'b1;
     core_release_ns = $realtime;
     disrupt_end_min = $realtime;
@@ -1420,11 +1483,12 @@ class tcon_bench extends tcon_reference;
     write_timing(timing, 1'b0);
   endtask
 
-  // core soft reset: applied and released on the pins.PCLK phase, seen as pins.PCLK stopping and restarting
+  // core soft reset: applied and released on the PCLK phase, seen as PCLK stopping and restarting
   task core_reset_hold(input bit [15:0] control = 16'h0001);
     realtime limit;
     core_reset_requested = 1'b1;
     disrupt_start_min = $realtime;
+    disrupt_start_max = 1.0e12;
     disrupt_end_min = 1.0e12;
     disrupt_end_max = 1.0e12;
     ring_write(REG_CTRL, control);
@@ -1432,11 +1496,15 @@ class tcon_bench extends tcon_reference;
     set_valid(0, disrupt_start_min, disrupt_start_max);
     limit = disrupt_start_max + cycles(16);
     while (!pclk_held && $realtime < limit)
-      @(posedge pins.RCLK);
+      #(RCLK_PERIOD);
     if (!pclk_held)
       fail("PCLK still running after CORE_RESET was set");
     model_reset_core();
     model_crc_known = 1'b1;
+    for (int irq_bit = 0; irq_bit < 5; irq_bit++) begin
+      irq_event_ns[irq_bit] = -1.0e9;
+      irq_maybe_ns[irq_bit] = $realtime;
+    end
     frame_start_times.delete();
     active_changes.delete();
     active_levels.delete();
@@ -1451,7 +1519,7 @@ class tcon_bench extends tcon_reference;
     ring_write(REG_CTRL, control);
     limit = $realtime + 16.0 * RCLK_PERIOD + cycles(24);
     while (pclk_rises == rises && $realtime < limit)
-      @(posedge pins.CLK);
+      #(clk_period);
     if (pclk_rises == rises) begin
       fail("PCLK did not restart after CORE_RESET was cleared");
       core_release_ns = $realtime;
@@ -1459,7 +1527,7 @@ class tcon_bench extends tcon_reference;
       core_release_ns = pclk_rise_ns - cycles(4);
     end
     disrupt_end_min = core_release_ns - cycles(2);
-    disrupt_end_max = core_release_ns + 100.0;
+    disrupt_end_max = core_release_ns + cycles(1);
     core_reset_requested = 1'b0;
     requests.delete();
   endtask
@@ -1468,13 +1536,17 @@ class tcon_bench extends tcon_reference;
   task bist_start();
     tb_pkg::clear_bist_record();
     bist_running = 1'b1;
+    held_update = open_update;
     bist_cleared = 1'b0;
     disrupt_start_min = $realtime;
+    disrupt_start_max = 1.0e12;
     disrupt_end_min = 1.0e12;
     disrupt_end_max = 1.0e12;
     ring_write(REG_BIST_CTRL, 16'h0001);
     disrupt_start_max = $realtime + 16.0 * RCLK_PERIOD + cycles(64);
     set_valid(0, disrupt_start_min, disrupt_start_max);
+    model_bist_status = 16'h0002;
+    model_bist_fail = 16'h0000;
   endtask
 
   task bist_wait(output int duration, input int pass_mask = 10'h3FF);
@@ -1503,8 +1575,10 @@ class tcon_bench extends tcon_reference;
     end
     if (tb_pkg::bist_enabled_count != 0)
       fail("A_BIST_EN still high after MBIST");
-    expect_register(REG_BIST_STATUS, (pass_mask == 10'h3FF) ? 16'h0001 : 16'h0005, "BIST_STATUS at the end");
-    expect_register(REG_BIST_FAIL, {6'd0, ~pass_mask[9:0]}, "BIST_FAIL");
+    model_bist_status = (pass_mask == 10'h3FF) ? 16'h0001 : 16'h0005;
+    model_bist_fail = {6'd0, ~pass_mask[9:0]};
+    expect_register(REG_BIST_STATUS, model_bist_status, "BIST_STATUS at the end");
+    expect_register(REG_BIST_FAIL, model_bist_fail, "BIST_FAIL");
   endtask
 
   // counters and CRCs against the model
@@ -1518,13 +1592,14 @@ class tcon_bench extends tcon_reference;
       expect_register(REG_CRC_G, model_crc[1], {where, " CRC_G"});
       expect_register(REG_CRC_B, model_crc[2], {where, " CRC_B"});
     end
-    expect_register(REG_UPDATE_COUNT, model_update_count, {where, " UPDATE_COUNT"});
+    expect_range(REG_UPDATE_COUNT, model_update_count, model_update_count + model_update_extra,
+                 {where, " UPDATE_COUNT"});
     expect_register(REG_ECC_CORRECTED, model_ecc_corrected, {where, " ECC_CORRECTED"});
     expect_register(REG_HEADER_ERRORS, model_header_errors, {where, " HEADER_ERRORS"});
     expect_range(REG_FRAMING_ERRORS, model_framing_errors, model_framing_errors + model_framing_extra,
                  {where, " FRAMING_ERRORS"});
     expect_range(REG_LOST_WORDS, model_lost_min, model_lost_max, {where, " LOST_WORDS"});
-    expect_register(REG_CLIPPED, model_clipped, {where, " CLIPPED"});
+    expect_range(REG_CLIPPED, model_clipped, model_clipped + model_clipped_extra, {where, " CLIPPED"});
     ring_read(REG_FRAME_COUNT, data, value_ns);
     wait_ns(cycles(DECISION_LEAD) + 100.0);
     lowest = frame_starts - frame_starts_between(value_ns - RING_SETTLE_NS, 1.0e12);
@@ -1533,7 +1608,7 @@ class tcon_bench extends tcon_reference;
       fail($sformatf("%s FRAME_COUNT reads %0d, expected %0d to %0d", where, data, lowest, highest));
   endtask
 
-  // interrupt status against the model, and the pins.IRQ pin against the status
+  // interrupt status against the model, and the IRQ pin against the status
   task check_irq(input string where);
     bit [15:0] data;
     realtime value_ns;
@@ -1546,7 +1621,8 @@ class tcon_bench extends tcon_reference;
       clear_ns = irq_clear_ns[irq_bit];
       if (event_ns >= clear_ns && event_ns + RING_SETTLE_NS <= value_ns && !data[irq_bit])
         fail($sformatf("%s IRQ_STATUS bit %0d clear after its event", where, irq_bit));
-      if (event_ns + RING_SETTLE_NS < clear_ns && clear_ns < value_ns && data[irq_bit])
+      if (event_ns + RING_SETTLE_NS < clear_ns && irq_maybe_ns[irq_bit] + RING_SETTLE_NS < clear_ns &&
+          clear_ns < value_ns && data[irq_bit])
         fail($sformatf("%s IRQ_STATUS bit %0d set with no event", where, irq_bit));
     end
     if (data[15:5] != 0)
@@ -1586,8 +1662,8 @@ class tcon_bench extends tcon_reference;
     check_counters(where);
     check_status(where);
     check_irq(where);
-    expect_register(REG_BIST_STATUS, 16'h0000, {where, " BIST_STATUS"});
-    expect_register(REG_BIST_FAIL, 16'h0000, {where, " BIST_FAIL"});
+    expect_register(REG_BIST_STATUS, model_bist_status, {where, " BIST_STATUS"});
+    expect_register(REG_BIST_FAIL, model_bist_fail, {where, " BIST_FAIL"});
     expect_register(REG_CHIP_ID, 16'h7C01, {where, " CHIP_ID"});
   endtask
 
@@ -1649,7 +1725,8 @@ class tcon_bench extends tcon_reference;
       $display("FIGURE update_latency_cycles %0d", latency_max_free);
     else
       fail("no uncontended word measured");
-    note($sformatf("update latency over %0d words: %0d cycles at most with no scanout read on the macro (%0d words), %0d over all",
+    note($sformatf({"update latency over %0d words: %0d cycles at most with no scanout read on the macro ",
+                    "(%0d words), %0d over all"},
                    latency_words, latency_max_free, latency_free_words, latency_max_any));
     if (scan_latency_samples > 0) begin
       $display("FIGURE scanout_latency_cycles %0d", scan_latency_max);
@@ -1683,14 +1760,18 @@ class tcon_bench extends tcon_reference;
     id = queue_update(update);
     wait_words(id, 2000);
     bist_start();
+    wait_rclk(32);
     check_status("MBIST running", 1);
     expect_register(REG_BIST_STATUS, 16'h0002, "BIST_STATUS while running");
     ring_write(REG_BIST_CTRL, 16'h0001);
     bist_wait(duration);
     $display("FIGURE mbist_cycles %0d", duration);
-    note("mbist_cycles counts from the first A_BIST_EN rise to the last fall, plus the guard cycle before and the two after");
+    if (duration > MBIST_CYCLES_MAX)
+      fail($sformatf("MBIST took %0d cycles, more than ten engines need", duration));
+    note({"mbist_cycles counts from the first A_BIST_EN rise to the last fall, ",
+          "plus the guard cycle before and the two after"});
 
-    // the update held across MBIST completes but leaves the frame invalid
+    // the update cut by MBIST leaves the frame invalid
     wait_writes_done();
     if (model_lost_min == 0)
       fail("no words were lost to MBIST");
@@ -1701,7 +1782,10 @@ class tcon_bench extends tcon_reference;
     if (valid_state != 0)
       fail("model expects a valid frame after MBIST");
 
-    // planted fault, on a quiet link
+    // planted fault during another burst, so that functional accesses meet the A_BIST_EN changes
+    // at another phase
+    id = queue_rectangle(0, 0, 320, 40, 24);
+    wait_words(id, 700);
     tb_pkg::fault_macro = 6;
     tb_pkg::fault_address = 1234;
     tb_pkg::fault_bit = 37;
@@ -1713,8 +1797,22 @@ class tcon_bench extends tcon_reference;
     bist_wait(duration_fault, 10'h3FF & ~(10'd1 << 6));
     tb_pkg::fault_macro = -1;
     if (duration_fault != duration)
-      fail($sformatf("MBIST took %0d cycles on a quiet link and %0d during traffic", duration_fault, duration));
+      fail($sformatf("MBIST took %0d cycles during one burst and %0d during another", duration_fault, duration));
+    wait_writes_done();
     check_irq("after the failing MBIST");
+
+    // MC6: MBIST between the last pixel of a whole frame and its EU, which follows MBIST
+    update = default_update();
+    update.pattern = 25;
+    update.hold_end = 1'b1;
+    id = queue_update(update);
+    wait_link_idle();
+    bist_start();
+    bist_wait(duration_fault);
+    push_symbol(SYMBOL_EU, EVENT_COMPLETE, id);
+    wait_writes_done();
+    wait_ns(RING_SETTLE_NS);
+    check_status("EU after MBIST");
 
     // a whole frame sent after MBIST makes the frame valid again
     fill_frame(23);
@@ -1722,6 +1820,7 @@ class tcon_bench extends tcon_reference;
 
     // a core reset clears the MBIST results
     core_reset_hold();
+    wait_rclk(16);
     expect_register(REG_BIST_STATUS, 16'h0000, "BIST_STATUS in core reset");
     expect_register(REG_BIST_FAIL, 16'h0000, "BIST_FAIL in core reset");
     core_reset_release();
@@ -1730,13 +1829,13 @@ class tcon_bench extends tcon_reference;
     expect_register(REG_BIST_FAIL, 16'h0000, "BIST_FAIL after core reset");
   endtask
 
-  // 3: the link sleeps 32 pins.LCLK cycles after the last symbol and every status register is read
+  // 3: the link sleeps 32 LCLK cycles after the last symbol and every status register is read
   task read_status_asleep(input string where);
     wait_rclk(4);
     check_counters(where);
     check_status(where);
     check_irq(where);
-    expect_register(REG_BIST_STATUS, 16'h0000, {where, " BIST_STATUS"});
+    expect_register(REG_BIST_STATUS, model_bist_status, {where, " BIST_STATUS"});
     expect_register(REG_BIST_FAIL, 16'h0000, {where, " BIST_FAIL"});
     expect_register(REG_CHIP_ID, 16'h7C01, {where, " CHIP_ID"});
     expect_register(REG_LINK_CTRL, ring_register[REG_LINK_CTRL], {where, " LINK_CTRL"});
@@ -1779,10 +1878,10 @@ class tcon_bench extends tcon_reference;
     stop_lclk_after(32);
     read_status_asleep("asleep after a framing error");
 
-    // link settings written while pins.LCLK is stopped are taken up once it runs
+    // link settings written while LCLK is stopped are taken up once it runs
     ring_write(REG_LINK_CTRL, 16'h0000);
     link_go();
-    repeat (200) @(posedge pins.LCLK);
+    #(200.0 * LCLK_PERIOD);
     scramble_enable = 1'b0;
     id = queue_rectangle(100, 10, 20, 6, 34);
     wait_link_idle();
@@ -1791,7 +1890,7 @@ class tcon_bench extends tcon_reference;
     check_crc(id, "unscrambled update");
     ring_write(REG_LINK_CTRL, 16'h0001);
     link_go();
-    repeat (200) @(posedge pins.LCLK);
+    #(200.0 * LCLK_PERIOD);
     scramble_enable = 1'b1;
     push_symbol(SYMBOL_SR);
     id = queue_rectangle(0, 47, 48, 1, 35);
@@ -1819,31 +1918,36 @@ class tcon_bench extends tcon_reference;
     wait_words(id, 3000);
     dropped = 19200 - words_seen[id] + 64;
     core_reset_hold();
+    wait_rclk(16);
     expect_register(REG_UPDATE_COUNT, 16'h0000, "UPDATE_COUNT in core reset");
     expect_register(REG_FRAME_COUNT, 16'h0000, "FRAME_COUNT in core reset");
     check_status("in core reset");
+    ring_write(REG_BIST_CTRL, 16'h0001);
     wait_link_idle();
     flush_expected_writes();
     core_reset_release();
     model_lost_min = 0;
     model_lost_max = dropped;
     model_framing_extra = 1;
+    irq_maybe_ns[IRQ_LINK_ERROR] = $realtime;
 
-    // the next update starts in the first pins.LCLK cycle after the release shows at pins.PCLK
+    // the next update starts in the first LCLK cycle after the release shows at PCLK
     update = default_update();
     update.pattern = 43;
     id = queue_update(update);
     wait_writes_done();
     wait_active_shown();
     check_all_status("after core reset");
+    if (tb_pkg::bist_rises != 0)
+      fail("MBIST started by a write while the core was held in reset");
 
-    // more resets at other pins.PCLK phases
+    // more resets at other PCLK phases
     for (int round = 0; round < 3; round++) begin
       wait_ns(1234.5 + 377.0 * round);
       core_reset_hold();
       core_reset_release();
     end
-    wait_frames(1);
+    wait_rclk(40);
     check_status("after repeated core resets");
     if (valid_state != 0)
       fail("model expects a valid frame after a core reset");
@@ -1856,7 +1960,7 @@ class tcon_bench extends tcon_reference;
     int id;
     int frame;
 
-    timing = make_timing(112, 16, 80, 1, 120);
+    timing = make_timing(64, 16, 48, 1, 60);
     power_up(timing);
     write_check_enable = 1'b1;
     tb_pkg::log_enable = 1'b1;
@@ -1869,25 +1973,25 @@ class tcon_bench extends tcon_reference;
     wait_words(id, 3000);
     frame = ring_enqueue(1'b1, REG_CTRL, 16'h0002);
     while (ring_frames[frame].start_ns == 0.0)
-      @(posedge pins.RCLK);
+      #(RCLK_PERIOD);
     link_hold_start = ring_frames[frame].start_ns + 27.0 * RCLK_PERIOD;
     ring_wait(frame);
     ring_written(frame);
     link_truncate();
     model_framing_errors++;
     model_framing_extra = 0;
+    irq_event(IRQ_LINK_ERROR, $realtime);
     wait_ns(5000.0);
     check_status("in link reset");
     expect_register(REG_UPDATE_COUNT, 16'd1, "UPDATE_COUNT in link reset");
     ring_write(REG_CTRL, 16'h0000);
     link_hold_end = $realtime;
     wait_ns(16.0 * RCLK_PERIOD);
-    repeat (4) @(posedge pins.LCLK);
-    update = rectangle(7, 50, 100, 30, 53);
+    #(4.0 * LCLK_PERIOD);
+    update = rectangle(7, 20, 50, 20, 53);
     update.start_with_reset = 1'b1;
     id = queue_update(update);
     wait_writes_done();
-    wait_frames(1);
     wait_active_shown();
     check_all_status("after link reset");
     check_crc(id, "after link reset");
@@ -2024,7 +2128,6 @@ class tcon_bench extends tcon_reference;
     void'(queue_rectangle(22, 5, 1, 2, 96));
     wait_writes_done();
     wait_active_shown();
-    wait_active_shown();
     check_all_status("clipping");
 
     // the bottom lines, shown in a narrow and tall frame
@@ -2032,7 +2135,6 @@ class tcon_bench extends tcon_reference;
     wait_frames(1);
     void'(queue_rectangle(1, 236, 3, 3, 97));
     wait_writes_done();
-    wait_active_shown();
     wait_active_shown();
     check_counters("clipping, bottom");
   endtask
@@ -2055,8 +2157,7 @@ class tcon_bench extends tcon_reference;
     update.error_line = 10;
     void'(queue_update(update));
     wait_writes_done();
-    wait_frames(1);
-    wait_ns(20000.0);
+    wait_ns(4000.0);
     check_status("after an aborted whole frame");
 
     // a whole frame with fill everywhere, scrambler resets, the longest framing and a corrected header
@@ -2070,12 +2171,16 @@ class tcon_bench extends tcon_reference;
     wait_writes_done();
     wait_active_shown();
 
-    // single errors in a check bit and in the overall parity, then uncorrectable headers
+    // single errors in a check bit, in the overall parity and at the last position, then
+    // uncorrectable headers
     update = rectangle(1, 1, 9, 3, 102);
     update.check_flip = 8'h08;
     void'(queue_update(update));
     update = rectangle(12, 2, 6, 2, 103);
     update.check_flip = 8'h80;
+    void'(queue_update(update));
+    update = rectangle(44, 1, 5, 2, 118);
+    update.header_flip = 64'd1 << 63;
     void'(queue_update(update));
     update = rectangle(20, 1, 10, 4, 104);
     update.header_flip = 64'h0000_0100_0000_0001;
@@ -2148,12 +2253,12 @@ class tcon_bench extends tcon_reference;
     ring_write(REG_LINK_CTRL, 16'h0000);
     link_go();
     link_auto_sleep = 1'b0;
-    repeat (200) @(posedge pins.LCLK);
+    #(200.0 * LCLK_PERIOD);
     scramble_enable = 1'b0;
     id = queue_rectangle(10, 36, 40, 5, 116);
     wait_writes_done();
     ring_write(REG_LINK_CTRL, 16'h0001);
-    repeat (200) @(posedge pins.LCLK);
+    #(200.0 * LCLK_PERIOD);
     scramble_enable = 1'b1;
     push_symbol(SYMBOL_SR);
     id = queue_rectangle(11, 42, 30, 3, 117);
@@ -2165,14 +2270,6 @@ class tcon_bench extends tcon_reference;
   endtask
 
   // 10: refresh between the longest interval and the fastest rate
-  task measure_frames(input int count, output realtime period);
-    realtime first;
-    wait_frames(1);
-    first = frame_start_times[$];
-    wait_frames(count);
-    period = (frame_start_times[$] - first) / count;
-  endtask
-
   task run_refresh();
     timing_t lines;
     timing_t short_frame;
@@ -2224,7 +2321,7 @@ class tcon_bench extends tcon_reference;
       fail("fastest refresh is not 100 Hz");
 
     // a completion during active lines is held until the minimum blank ends
-    short_frame = make_timing(96, 16, 16, 4, 40);
+    short_frame = make_timing(48, 16, 8, 4, 30);
     write_timing(short_frame);
     wait_frames(2);
     wait_lines(5);
@@ -2233,7 +2330,7 @@ class tcon_bench extends tcon_reference;
     check_status("completion held", 0, 1);
     wait_frames(1);
     if (frame_start_times[$] - frame_start_times[frame_start_times.size() - 2] >
-        cycles(8.0 * 112 * (short_frame.v_active + short_frame.v_blank_min)) + 1.0)
+        cycles(8.0 * 64 * (short_frame.v_active + short_frame.v_blank_min)) + 1.0)
       fail("held completion did not start the frame at the end of the minimum blank");
 
     // a completion in the minimum blank
@@ -2243,35 +2340,53 @@ class tcon_bench extends tcon_reference;
 
     // a completion and the longest interval on one line boundary start one frame
     wait_line(short_frame.longest - 1);
-    wait_ns(cycles(8.0 * 112 * 0.4));
+    wait_ns(cycles(8.0 * 64 * 0.4));
     void'(queue_rectangle(4, 4, 1, 1, 124));
     wait_frames(1);
     boundary = frame_start_times[$];
     wait_frames(1);
-    if (frame_start_times[$] - boundary < cycles(8.0 * 112 * short_frame.longest) - 1.0)
+    if (frame_start_times[$] - boundary < cycles(8.0 * 64 * short_frame.longest) - 1.0)
       fail("a second frame started after the completion met the longest interval");
     check_status("refresh", 0, 0);
     check_counters("refresh");
     check_irq("refresh");
   endtask
 
-  // 11: early transport, scanout trailing the writes
+  // 11: early transport, scanout trailing the writes, and the cases of the frame memory protocol
+  // models (MC1, MC2, MC3, MC5)
   task run_early_transport();
     timing_t timing;
+    timing_t wide;
     update_t update;
     int id;
 
-    timing = make_timing(64, 16, 64, 2, 120);
+    timing = make_timing(64, 16, 16, 2, 24);
     power_up(timing);
     write_check_enable = 1'b1;
     tb_pkg::log_enable = 1'b1;
-    ring_write(REG_ET_MARGIN, 16'd2);
-    fill_frame(130);
-    wait_frames(1);
+    link_auto_sleep = 1'b0;
+    ring_write(REG_ET_MARGIN, 16'd1);
 
-    // lead and a whole-width update sent as the minimum blank begins
+    // MC2: a lead while the frame is not valid gives a normal update, sent so that the minimum
+    // blank after the reset ends while it streams in
+    wait_ns(450000.0 - $realtime);
+    update = default_update();
+    update.pattern = 130;
+    update.lead = 1'b1;
+    update.et_margin = 1;
+    void'(queue_update(update));
+    wait_writes_done();
+    wait_active_shown();
+
+    // a whole-width update timed so that its request comes just before the frame boundary at
+    // the end of the minimum blank: the first word of line 2 ends 1323 symbols into the stream,
+    // then come the request latency, the decision lead and 0.5 us to spare
+    ring_write(REG_ET_MARGIN, 16'd2);
+    wait_frames(1);
     wait_line(timing.v_active);
-    update = rectangle(0, 0, 320, 64, 131);
+    wait_ns(cycles(8.0 * line_length(timing) * timing.v_blank_min) -
+            (441.0 * LCLK_PERIOD + cycles(REQUEST_LATENCY + DECISION_LEAD) + 500.0));
+    update = rectangle(0, 0, 320, 16, 131);
     update.lead = 1'b1;
     update.et_margin = 2;
     et_target_armed = 1'b1;
@@ -2288,26 +2403,73 @@ class tcon_bench extends tcon_reference;
     // the completion came during the trailing frame, so the next frame waits for the longest interval
     wait_frames(1);
     if (frame_start_times[$] - frame_start_times[frame_start_times.size() - 2] <
-        cycles(8.0 * 80 * timing.longest) - 1.0)
+        cycles(8.0 * line_length(timing) * timing.longest) - 1.0)
       fail("the early-transport completion started a second frame");
 
-    // a short early-transport update inside a frame: its completion comes before the frame it requested
+    // MC1: an early-transport update that completes inside a frame, then a normal update that is
+    // still arriving when the requested frame starts; its completion requests the next frame
+    ring_write(REG_ET_MARGIN, 16'd1);
     wait_lines(3);
-    update = rectangle(8, 4, 40, 1, 132);
+    update = rectangle(0, 0, 64, 2, 132);
     update.lead = 1'b1;
     update.lead_gap = 3;
-    update.et_margin = 2;
+    update.et_margin = 1;
     void'(queue_update(update));
-    wait_frames(2);
+    wait_line(timing.v_active);
+    wait_ns(cycles(8.0 * line_length(timing) * timing.v_blank_min) - 1500.0);
+    void'(queue_rectangle(0, 0, 320, 1, 133));
+    wait_frames(1);
+    wait_lines(4);
+    check_status("normal update after early transport", 0, 1);
+    wait_frames(1);
+    wait_active_shown();
 
     // a rectangle that does not directly follow the lead is a normal update
     wait_line(timing.v_active);
-    update = rectangle(0, 0, 320, 64, 133);
+    update = rectangle(0, 0, 320, 16, 134);
     update.lead = 1'b1;
     update.lead_interrupted = 1'b1;
     void'(queue_update(update));
     wait_writes_done();
     wait_active_shown();
+
+    // MC3: the source pauses for four scanout lines inside line 3, so scanout passes the writes;
+    // the torn frame may show the old image from there on, and the completion requests a frame
+    wait_line(timing.v_active);
+    update = rectangle(0, 0, 320, 16, 135);
+    update.lead = 1'b1;
+    update.et_margin = 1;
+    update.pause_line = 3;
+    update.pause_symbols = 8100;
+    id = queue_update(update);
+    overtaken[id] = 1'b1;
+    wait_writes_done();
+    wait_active_shown();
+    wait_active_shown();
+
+    // MC5: a margin of 0 acts as 1, and a source paced at the scanout word rate stays ahead
+    wide = make_timing(320, 16, 4, 2, 12);
+    write_timing(wide);
+    ring_write(REG_ET_MARGIN, 16'd0);
+    wait_frames(2);
+    wait_line(wide.v_active);
+    update = rectangle(0, 0, 320, 3, 136);
+    update.lead = 1'b1;
+    update.et_margin = 0;
+    update.fill_period = 8;
+    update.fill_count = 94;
+    et_target_armed = 1'b1;
+    et_target_request = 1.0e12;
+    void'(queue_update(update));
+    wait_frames(1);
+    if (!frame_shows_target)
+      fail("paced early-transport frame did not start after the request");
+    wait_active_shown();
+    et_target_armed = 1'b0;
+    clear_target();
+    wait_writes_done();
+    link_auto_sleep = 1'b1;
+    wait_frames(1);
     check_all_status("early transport");
   endtask
 
@@ -2370,7 +2532,7 @@ class tcon_bench extends tcon_reference;
     expect_register(REG_UPDATE_COUNT, 16'h0000, "UPDATE_COUNT after COUNT_CLEAR");
     check_counters("after COUNT_CLEAR");
 
-    // pins.RST_N in the middle of a burst, a ring frame and scanout
+    // RST_N in the middle of a burst, a ring frame and scanout
     update = default_update();
     update.pattern = 142;
     id = queue_update(update);
@@ -2378,22 +2540,17 @@ class tcon_bench extends tcon_reference;
     frame = ring_enqueue(1'b0, REG_H_ACTIVE, 16'h0000, 1);
     wait_rclk(9);
     #(37.7);
-    write_check_enable = 1'b0;
     chip_reset(310.0);
-    flush_expected_writes();
-    write_check_enable = 1'b1;
 
-    // first frame and first symbol after the release: sampled at the third rising edge of each clock
+    // first frame and first symbol after the release, queued so that they are driven at the edge
+    // before the one that samples them
     fork
       begin
-        @(posedge pins.RCLK);
-        @(posedge pins.RCLK);
+        repeat (FIRST_SERVED_EDGE - 2) @(rclk_edge);
         frame = ring_enqueue(1'b0, REG_V_ACTIVE, 16'h0000, 1);
       end
       begin
-        link_go();
-        @(posedge pins.LCLK);
-        @(posedge pins.LCLK);
+        repeat (FIRST_SERVED_EDGE - 2) @(link_cycle);
         scrambler_restart = 1'b1;
         update = default_update();
         update.pattern = 143;
@@ -2414,12 +2571,21 @@ class tcon_bench extends tcon_reference;
   endtask
 
   // watchdog and run selection
-  real watchdog_us = 60000.0;
+
+  // simulated time allowed for each run, in microseconds
+  function real watchdog_limit(input string name);
+    case (name)
+      "workload": return 14000.0;
+      "refresh", "link_errors", "early_transport": return 12000.0;
+      "core_reset", "clipping", "chip_reset": return 10000.0;
+      default: return 8000.0;
+    endcase
+  endfunction
 
   task watchdog();
     #1.0;
-    #(watchdog_us * 1000.0);
-    $display("BENCH FAIL watchdog after %0.1f us in run %s", watchdog_us, test_name);
+    #(watchdog_limit(test_name) * 1000.0);
+    $display("BENCH FAIL watchdog after %0.1f us in run %s", watchdog_limit(test_name), test_name);
     $finish;
   endtask
 
@@ -2458,6 +2624,9 @@ endclass
 
 module tcon_tb;
   tcon_pins pins ();
+  tcon_bench bench;
+  real clk_high = 5.882;
+  real clk_low = 5.883;
 
   lemongrass_tcon dut (
     .LCLK(pins.LCLK),
@@ -2478,29 +2647,85 @@ module tcon_tb;
     .IRQ(pins.IRQ)
   );
 
-  tcon_bench bench;
-
   initial begin
     bench = new(pins);
     void'($value$plusargs("test=%s", bench.test_name));
     void'($value$plusargs("period_ns=%f", bench.clk_period));
     tb_pkg::clk_period_ns = bench.clk_period;
+    clk_high = $floor(bench.clk_period * 500.0 + 0.5) / 1000.0;
+    clk_low = bench.clk_period - clk_high;
     bench.init_registers();
     bench.init_reads();
     fork
-      bench.clk_generator();
-      bench.lclk_generator();
-      bench.rclk_generator();
-      bench.link_driver();
-      bench.ring_driver();
-      bench.pclk_edges();
-      bench.east_changes();
-      bench.pclk_watch();
-      bench.reset_fall();
-      bench.display_checker();
       bench.watchdog();
       bench.main();
     join_none
+  end
+
+  // clocks, LCLK only while the link is awake
+  initial begin
+    #0.001;
+    forever begin
+      #(clk_low) pins.CLK = 1'b1;
+      #(clk_high) pins.CLK = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      // a stopped link is polled, since a wait on a bench event costs every time step
+      while (!bench.lclk_running)
+        #(100.0);
+      pins.LCLK = 1'b1;
+      #5.556;
+      pins.LCLK = 1'b0;
+      #5.555;
+    end
+  end
+
+  initial begin
+    #7.0;
+    forever begin
+      pins.RCLK = 1'b1;
+      #50.0;
+      pins.RCLK = 1'b0;
+      #50.0;
+    end
+  end
+
+  // bench processes, one per pin event
+  always @(posedge pins.LCLK) begin
+    bench.link_edge();
+    bench.link_drive();
+    pins.LINK_SYM <= bench.link_symbols;
+    pins.LINK_LOCK <= bench.link_lock_out;
+  end
+
+  always @(posedge pins.RCLK) begin
+    bench.ring_edge();
+    bench.ring_drive();
+    pins.RING_IN <= bench.ring_bit_out;
+  end
+
+  always @(pins.PCLK)
+    if (bench != null)
+      bench.pclk_edge();
+
+  always @(pins.PIX or pins.DE or pins.HSYNC or pins.VSYNC)
+    if (bench != null)
+      bench.east_change();
+
+  always @(posedge pins.PCLK)
+    if (bench != null)
+      bench.display_sample();
+
+  always @(negedge pins.RST_N) begin
+    if (bench != null)
+      bench.reset_falling();
+    #1.0;
+    if (bench != null)
+      bench.reset_outputs();
   end
 
 endmodule
