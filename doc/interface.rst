@@ -254,11 +254,12 @@ CRCs
   Three CRC-16 values are computed over each update, one per colour, over every pixel received (clipped ones included) in arrival order.
   The polynomial is x^16 + x^12 + x^5 + 1 (0x1021), the initial value 0xFFFF, bits MSB first, with no reflection and no final XOR.
   For each pixel eight bits enter each CRC: ``{R, 3'b000}``, ``{G, 2'b00}`` and ``{B, 3'b000}``.
-  The values of the last completed update are read as ``CRC_R``, ``CRC_G`` and ``CRC_B``.
+  The values of the last update that ended with EU are read as ``CRC_R``, ``CRC_G`` and ``CRC_B``, also when the core discarded its words.
 
 Completion
   An update completes at its EU symbol if every line arrived well framed.
   Its CRCs, its counts and a completion event then reach the core.
+  The core counts the completion in ``UPDATE_COUNT`` and sets a start request only when it read the update's packet after the end of the last reset of the core or MBIST and MBIST did not cut it, because only then did it write the update's words.
 
 Errors
   The following abort an open update: a line start whose index is not the next one, a line end whose index differs from its line start, a line with more or fewer than 2W pixel bytes, a control symbol other than SR or FILL inside a line, an SS before EU, EU before H lines, and ``LINK_LOCK`` falling.
@@ -404,6 +405,8 @@ Registers
 All registers are 16 bits.
 Unused bits read 0 and ignore writes.
 A write to a read-only register is acknowledged and has no effect.
+A configuration register stores only its field's width and reads back what it stores, and a value outside the stated range gives undefined panel timing.
+``IRQ_STATUS`` and ``IRQ_ENABLE`` are held in the ring's domain, so a reset of the core does not clear them.
 ``BIST_CTRL.START`` and ``CTRL.COUNT_CLEAR`` written while ``CTRL.CORE_RESET`` is 1 have no effect.
 Counters are 16 bits, saturate at 0xFFFF and are cleared by ``CTRL.COUNT_CLEAR`` and by a reset of the core.
 Status values are read from copies in the ring's clock domain, which follow the core within 16 RCLK cycles.
@@ -441,52 +444,52 @@ Configuration written over the ring reaches the core within 16 RCLK cycles, also
      - ``H_ACTIVE``
      - RW
      - 320
-     - active pixels per line, 1 to 320
+     - active pixels per line, 1 to 320 (9 bits)
    * - 0x05
      - ``H_BLANK``
      - RW
      - 80
-     - blank pixels per line, 16 to 1023
+     - blank pixels per line, 16 to 1023 (10 bits)
    * - 0x06
      - ``H_SYNC_START``
      - RW
      - 8
-     - pixels from the last active pixel to HSYNC
+     - HSYNC position after the active pixels (10 bits)
    * - 0x07
      - ``H_SYNC_WIDTH``
      - RW
      - 32
-     - HSYNC width in pixels
+     - HSYNC width in pixels (10 bits)
    * - 0x08
      - ``V_ACTIVE``
      - RW
      - 240
-     - active lines, 1 to 240
+     - active lines, 1 to 240 (8 bits)
    * - 0x09
      - ``V_BLANK_MIN``
      - RW
      - 25
-     - minimum vertical blank in lines, at least 1
+     - minimum vertical blank in lines, at least 1 (10 bits)
    * - 0x0A
      - ``V_SYNC_START``
      - RW
      - 2
-     - lines from the last active line to VSYNC
+     - VSYNC position after the active lines (10 bits)
    * - 0x0B
      - ``V_SYNC_WIDTH``
      - RW
      - 4
-     - VSYNC width in lines
+     - VSYNC width in lines (10 bits)
    * - 0x0C
      - ``LONGEST_INTERVAL``
      - RW
      - 885
-     - longest frame in lines, active and blank together
+     - longest frame in lines, active and blank together (10 bits)
    * - 0x0D
      - ``ET_MARGIN``
      - RW
      - 8
-     - early-transport margin in lines, 1 to 240
+     - early-transport margin in lines, 1 to 240 (8 bits)
    * - 0x0E
      - ``LINK_CTRL``
      - RW
@@ -600,6 +603,12 @@ Each clock domain has its own reset, asserted asynchronously and released synchr
      - a pulse of 16 RCLK cycles returns every ring register to its reset value; frames pass unchanged meanwhile; the next frame that starts after the pulse is served
 
 ``CORE_RESET`` and ``LINK_RESET`` hold their domain in reset for as long as they are 1.
+When the core reset is applied, ``PCLK`` and the east outputs go to 0 at that falling edge of ``PCLK``, 47 ns after its rising edge, which is outside the panel's sampling window.
+Words of an update that reach the core after its reset ends, without that update's packet start, are discarded and counted in ``LOST_WORDS``, and the update does not count in ``FRAMING_ERRORS``.
+The write that sets ``CTRL.RING_RESET`` is acknowledged, and the 16-cycle pulse starts at the edge after its last data bit.
 A ring write that clears ``CORE_RESET`` releases the core at the next falling edge of ``PCLK``, so ``PCLK`` first rises four CLK cycles after the release.
-The first symbol after the link's release and the first ring frame after the ring's release are served.
+After ``RST_N`` rises, the ring serves a frame whose START bit is sampled at the fourth rising edge of ``RCLK`` or later.
+The link accepts an update whose first symbol is captured at the sixth rising edge of ``LCLK`` or later, with CLK running, because the FIFO's write side opens only after the core side's release has been synchronized back.
+After ``CTRL.LINK_RESET`` is cleared the same count of ``LCLK`` edges applies from the edge at which the link's reset synchronizer sees the release.
+After the ring's own soft reset, the first frame whose START bit is sampled after the pulse is served.
 Under ``TEST_MODE`` every domain's reset comes from ``RST_N`` alone and the soft resets have no effect.
