@@ -125,7 +125,9 @@ Symbols
 ``LINK_SYM`` carries three 9-bit symbols per LCLK cycle.
 Symbol 0 is the earliest and lies in bits 8:0, symbol 1 in bits 17:9 and symbol 2 in bits 26:18.
 Bit 8 of each symbol is the control flag (K) and bits 7:0 are the data byte.
-While ``LINK_LOCK`` is low the symbols of that cycle are discarded, and an update that is open is aborted (see `Update rectangles`_).
+While ``LINK_LOCK`` is low the symbols of that cycle are discarded, the descrambler does not advance, and an update that is open is aborted (see `Update rectangles`_).
+The source therefore sends SR after lock returns.
+A packet header cut short by lock loss is dropped without a count.
 
 .. list-table:: Control symbols (K = 1)
    :header-rows: 1
@@ -152,7 +154,9 @@ While ``LINK_LOCK`` is low the symbols of that cycle are discarded, and an updat
      - 0xFE
      - end of update
 
-A control symbol with any other code is counted as a framing error and otherwise ignored.
+A control symbol with any other code is counted as a framing error and otherwise ignored, also inside a packet header or between a lead and its rectangle.
+Inside a line it aborts the update instead, and counts once.
+A packet header cut short by SS, LS, LE or EU counts in ``HEADER_ERRORS``, and that symbol is then processed as usual.
 
 Scrambling
 ----------
@@ -248,7 +252,7 @@ Clipping
   A rectangle is clipped to the frame.
   Pixels at x of 320 or more and lines at y of 240 or more are received, counted in the CRCs and discarded.
   A rectangle with X of 320 or more, Y of 240 or more, W of 0 or H of 0 writes nothing but is otherwise received as usual.
-  Every update that loses pixels to clipping counts once in ``CLIPPED``.
+  Every update that loses pixels to clipping counts once in ``CLIPPED`` when it ends with EU, and an aborted update does not count.
 
 CRCs
   Three CRC-16 values are computed over each update, one per colour, over every pixel received (clipped ones included) in arrival order.

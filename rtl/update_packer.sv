@@ -159,17 +159,17 @@ module update_packer
   assign pixel_column[0] = x_now[8:2];
   assign pixel_column[1] = second_x[8:2];
 
-  // edge tests for a starting line and for an open one, selected by the late line start
-
+  // edge tests for a starting line and for an open one, selected by the late line
+  // start. The right frame edge falls on a word boundary and needs no test of its own.
   assign start_row_inside = line_first ? (rect_y < 12'(FRAME_HEIGHT)) : (line_y < 13'(FRAME_HEIGHT - 1));
   assign start_inside[0] = start_row_inside && (rect_x < 12'(FRAME_WIDTH));
   assign start_inside[1] = start_row_inside && (rect_x < 12'(FRAME_WIDTH - 1));
   assign open_inside[0] = line_inside && (next_x < 13'(FRAME_WIDTH));
   assign open_inside[1] = line_inside && (next_x < 13'(FRAME_WIDTH - 1));
-  assign start_closes[0] = (rect_x[1:0] == 2'd3) || (rect_x == 12'(FRAME_WIDTH - 1));
-  assign start_closes[1] = (rect_x[1:0] == 2'd2) || (rect_x == 12'(FRAME_WIDTH - 2));
-  assign open_closes[0] = (next_x[1:0] == 2'd3) || (next_x == 13'(FRAME_WIDTH - 1));
-  assign open_closes[1] = (next_x[1:0] == 2'd2) || (next_x == 13'(FRAME_WIDTH - 2));
+  assign start_closes[0] = (rect_x[1:0] == 2'd3);
+  assign start_closes[1] = (rect_x[1:0] == 2'd2);
+  assign open_closes[0] = (next_x[1:0] == 2'd3);
+  assign open_closes[1] = (next_x[1:0] == 2'd2);
 
   assign pixel_inside = pixel_valid & (line_start ? start_inside : open_inside);
   assign pixel_closes = pixel_last | (line_start ? start_closes : open_closes);
