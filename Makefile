@@ -6,6 +6,7 @@ CI_CHECKS ?= lock,design,bench
 all: place
 
 -include flow/Makefile.inc
+-include flow/scan.mk
 
 # sign-off checks that need only the sources
 bench:

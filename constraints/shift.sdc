@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # shift clock
 create_clock -name CLK -period 50.0 [get_ports CLK]
 
@@ -18,15 +16,24 @@ set_load 10.0 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # test pins
-# shift mode: the clock muxes put every register on CLK and the resets come straight from RST_N
+# test mode: the clock muxes put the LCLK and RCLK roots on CLK, the reset synchronizers pass RST_N,
+# and PIX[5:0] carry the chain ends
 set_case_analysis 1 [get_ports TEST_MODE]
-# the scan enable holds every flop on its scan input
-set_case_analysis 1 [get_ports SCAN_EN]
-# the timer keeps both inputs of a clock mux live under case analysis, so the pad clock input is cut by hand
-set_disable_timing -from A0 -to X [get_cells -filter "ref_name =~ sg13g2_mux2_*" *u_cell]
+# the tester holds the link and ring clocks low, which the clock muxes block anyway, so no register sees them
+set_case_analysis 0 [get_ports {LCLK RCLK}]
+
+# SCAN_EN is left free so that capture paths are timed as well as shift paths
+# the former domains all run on CLK in test mode, and only here do the paths between them get a hold check
+set_input_delay -clock CLK -max 10.0 [get_ports SCAN_EN]
+set_input_delay -clock CLK -min 0.0 [get_ports SCAN_EN]
+
+# RST_N reaches every flop's reset through the synchronizer bypass, so the tester holds it to the shift clock
+# and it gets recovery and removal checks in place of the bound that func gives it
+set_input_delay -clock CLK -max 10.0 [get_ports RST_N]
+set_input_delay -clock CLK -min 0.0 [get_ports RST_N]
 
 # tester
-set_input_delay -clock CLK -max 10.0 [get_ports {RST_N LINK_SYM[*] LINK_LOCK RING_IN}]
-set_input_delay -clock CLK -min 0.0 [get_ports {RST_N LINK_SYM[*] LINK_LOCK RING_IN}]
+set_input_delay -clock CLK -max 10.0 [get_ports {LINK_SYM[*] LINK_LOCK RING_IN}]
+set_input_delay -clock CLK -min 0.0 [get_ports {LINK_SYM[*] LINK_LOCK RING_IN}]
 set_output_delay -clock CLK -max 10.0 [get_ports {PCLK PIX[*] DE HSYNC VSYNC RING_OUT IRQ}]
 set_output_delay -clock CLK -min 0.0 [get_ports {PCLK PIX[*] DE HSYNC VSYNC RING_OUT IRQ}]

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/lemongrass_tcon/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/lemongrass_tcon/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/lemongrass_tcon/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/lemongrass_tcon/base/6_final.gds"
 
@@ -54,3 +54,15 @@ input_ns = [0.0, 10.0]
 name = ["PCLK", "PIX*", "DE", "HSYNC", "VSYNC", "RING_OUT", "IRQ"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+
+# scan is stitched after global placement by flow/scan_stitch.tcl
+[[inserted]]
+hold = { SCAN_EN = 0, TEST_MODE = 0 }
+ports = ["SCAN_EN"]
+stage = "layout"
+reason = "scan chains, lockup latches and the scan-out muxes on PIX[5:0] are added after global placement; with SCAN_EN and TEST_MODE at 0 every flop takes its functional input and PIX[5:0] pass the pixel bits"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1, reset tied high) where a scan chain passes from one clock root to another; transparent only while their launching clock is low, and used only in shift"
