@@ -213,10 +213,10 @@ The bound of 11.1 ns is one LCLK period, the shorter of the two periods at the u
      - ``bit_sync``
    * - Configuration (``timing_config_t``, count clear, BIST start)
      - RCLK, CLK
-     - four-phase handshake
+     - two-phase toggle handshake
    * - Status (status bits, CRCs, counters, BIST results, interrupt events)
      - CLK, RCLK
-     - four-phase handshake
+     - two-phase toggle handshake
    * - Link settings (``LINK_CTRL.DESCRAMBLE``)
      - RCLK, LCLK
      - ``bit_sync``
@@ -228,10 +228,10 @@ The ``mbist`` mode uses the functional clocks, port budgets and exceptions.
 It is a separate mode because its activity (all engines running) differs from the update burst, not because its paths differ.
 The BIST paths from the engines to the ``A_BIST_*`` pins and from the capture registers to the comparators are single-cycle CLK paths in both modes.
 
-In ``shift`` the case analysis holds TEST_MODE at 1 and RST_N at 1, which fixes the clock muxes on CLK and bypasses the reset synchronizers.
-Only CLK is defined, at 50 ns.
+In ``shift`` the case analysis holds TEST_MODE at 1, which fixes the clock muxes on CLK and bypasses the reset synchronizers, and holds the LCLK and RCLK pins at 0, because their mux inputs are then unused.
+Only CLK is defined, at 50 ns, and ``RST_N`` is timed against it like the other tester inputs.
 SCAN_EN is left free, so both the shift paths and the capture paths are timed, including the capture paths between flops that belong to different domains in functional operation.
-The scan inputs ``LINK_SYM[5:0]`` and scan outputs ``PIX[5:0]`` carry an input and an output delay of 10 ns against CLK.
+Every input that the tester drives and every output that it strobes carries a delay of 0 to 10 ns against CLK, the scan inputs ``LINK_SYM[5:0]`` and scan outputs ``PIX[5:0]`` among them.
 The reason for leaving SCAN_EN free is given in Lemongrass-TCON design review, DR12.
 
 Resets
@@ -282,7 +282,7 @@ A ring register that resets the ring would otherwise clear itself within the res
      - nothing reset, a held link reset is released, ``DESCRAMBLE`` returns to 1
      - all ring registers at their reset values, ``IRQ`` low, frames pass unchanged during the pulse
 
-The handshakes are four-phase and level based, so a reset of one side either completes or repeats the transfer in flight, and none waits for an acknowledge that cannot come.
+The handshakes use a request toggle and an acknowledge toggle, and each side restarts from the reset state, so a reset of one side either completes or repeats the transfer in flight, and the sender sends again continuously, so no transfer waits for an acknowledge that cannot come.
 The first symbol after the link's release and the first ring frame after the ring's release are served.
 After the core's release the FIFO write side reopens within 2 CLK and 3 LCLK cycles, about 57 ns.
 An update whose packet start arrives in the first LCLK cycle after the release is written in full, because its START entry cannot reach the FIFO sooner than eight LCLK cycles (89 ns) later, three for the header and five for the link pipeline.
@@ -602,7 +602,7 @@ Scan
 
 The design is fully scanned with six chains, from ``LINK_SYM[k]`` to ``PIX[k]`` for k = 0 to 5.
 Under TEST_MODE the six pixel outputs are switched to the chain ends.
-The chains hold all flops of the three domains, about 870 each (estimate), and their lengths differ by at most 5%, about 43 flops.
+The chains hold all flops of the three domains, about 830 each in the first stitched placement, and their lengths may differ by at most 5%, about 41 flops.
 They are stitched after placement from west to east, so each chain crosses the core once.
 
 A lockup latch (``sg13g2_dllrq_1``) joins two parts of a chain whose clocks come from different roots, which happens where a chain leaves the LCLK root in the west strip and where it enters or leaves the RCLK root in the east strip.
@@ -728,4 +728,4 @@ The pad list in bond order is generated from the placed pad ring and is delivere
    * - East outputs
      - at most 10 pF each
    * - Scan test
-     - TEST_MODE high, RST_N high, shift at up to 20 MHz on CLK, chains from ``LINK_SYM[5:0]`` to ``PIX[5:0]``, followed by a chip reset and a whole-frame update
+     - TEST_MODE high, shift at up to 20 MHz on CLK, chains from ``LINK_SYM[5:0]`` to ``PIX[5:0]``, followed by a chip reset and a whole-frame update

@@ -66,3 +66,54 @@ reason = "scan chains, lockup latches and the scan-out muxes on PIX[5:0] are add
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1, reset tied high) where a scan chain passes from one clock root to another; transparent only while their launching clock is low, and used only in shift"
+
+# crossings between CLK, LCLK and RCLK
+# in shift RST_N is a tester input timed against CLK (recovery and removal), and naming it would make it asynchronous there
+[[crossing]]
+scheme = "reset"
+from = ["RST_N"]
+modes = ["func", "mbist"]
+reason = "the chip reset pin is asserted asynchronously and released by the two flops of each domain's reset_sync on that domain's clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_reg_ring.link_reset_request", "u_core.u_core_reset.stage2"]
+reason = "the link soft reset (CTRL.LINK_RESET, an RCLK flop) clears the link and both update FIFO reset_syncs, and the core reset (CLK) clears the FIFO write side reset_sync on LCLK; both assert asynchronously and are released on the receiving clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_update_fifo.write_gray", "u_core.u_update_fifo.write_pointer[4]", "u_core.u_update_fifo.read_gray", "u_core.u_update_fifo.read_pointer[4]"]
+reason = "update FIFO Gray pointers through gray_sync, LCLK to CLK and CLK to LCLK; synthesis keeps the Gray pointer's top bit in the binary pointer's top bit, which is the same value"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_update_fifo.read_open"]
+reason = "the FIFO read side's release level, through bit_sync into LCLK, keeps the write side closed until the reader is out of reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_reg_ring.u_config_sync.request_toggle", "u_core.u_reg_ring.u_config_sync.acknowledge_toggle", "u_core.u_reg_ring.u_status_sync.request_toggle", "u_core.u_reg_ring.u_status_sync.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the configuration handshake (RCLK to CLK) and the status handshake (CLK to RCLK), each through bit_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_reg_ring.link_descramble", "u_core.u_reg_ring.core_reset_request"]
+reason = "ring register levels: LINK_CTRL.DESCRAMBLE into LCLK through bit_sync, and CTRL.CORE_RESET into CLK through the core reset sequencer's bit_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_update_fifo.g_row[*].row_entry"]
+to = ["u_core.u_update_fifo.read_entry"]
+reason = "FIFO rows are read by the read register, whose clock gate opens only when the synchronized write pointer has passed the read pointer; a row is written at the LCLK edge that advances its pointer and is not rewritten before the read pointer has crossed back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_reg_ring.u_config_sync.held_config", "u_core.u_reg_ring.u_config_sync.held_count_clear", "u_core.u_reg_ring.u_config_sync.held_bist_start"]
+to = ["u_core.u_reg_ring.u_config_sync.timing_config", "u_core.u_reg_ring.u_config_sync.count_clear", "u_core.u_reg_ring.u_config_sync.bist_start"]
+reason = "the held configuration changes only with a new request toggle and stays until its acknowledge has crossed back, and the CLK side takes it only in the cycle when the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_reg_ring.u_status_sync.snapshot", "u_core.u_reg_ring.u_status_sync.snapshot_events"]
+to = ["u_core.u_reg_ring.u_status_sync.status_copy", "u_core.u_reg_ring.u_status_sync.events_arrived"]
+reason = "the status snapshot and its events change only with a new request toggle and stay until its acknowledge has crossed back, and the RCLK side takes them only in the cycle when the synchronized request differs from the acknowledge"
