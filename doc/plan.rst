@@ -283,7 +283,7 @@ A ring register that resets the ring would otherwise clear itself within the res
      - all ring registers at their reset values, ``IRQ`` low, frames pass unchanged during the pulse
 
 The handshakes use a request toggle and an acknowledge toggle, and each side restarts from the reset state, so a reset of one side either completes or repeats the transfer in flight, and the sender sends again continuously, so no transfer waits for an acknowledge that cannot come.
-The first symbol after the link's release and the first ring frame after the ring's release are served.
+The interface (Resets) states the edge after each release from which the link and the ring serve again.
 After the core's release the FIFO write side reopens within 2 CLK and 3 LCLK cycles, about 57 ns.
 An update whose packet start arrives in the first LCLK cycle after the release is written in full, because its START entry cannot reach the FIFO sooner than eight LCLK cycles (89 ns) later, three for the header and five for the link pipeline.
 
