@@ -7,6 +7,7 @@ all: place
 
 -include flow/Makefile.inc
 -include flow/scan.mk
+-include scripts/checks.mk
 
 # sign-off checks that need only the sources
 bench:
