@@ -39,7 +39,7 @@ module core_status
   localparam int COUNTERS = 7;
 
   // increments, registered with the clear so that both meet in one cycle
-  logic [8:0] increment [COUNTERS];
+  logic [16:0] increment [COUNTERS];
   logic       clear_q;
   link_counts_t link_counts;
 
@@ -52,13 +52,13 @@ module core_status
       end
       clear_q <= 1'b0;
     end else begin
-      increment[UPDATE] <= 9'(update_done);
-      increment[FRAME] <= 9'(frame_start);
-      increment[ECC] <= 9'(link_counts.ecc_corrected);
-      increment[HEADER] <= 9'(link_counts.header_errors);
-      increment[FRAMING] <= 9'(link_counts.framing_errors) + 9'(framing_increment);
-      increment[LOST] <= 9'(link_counts.lost_words) + 9'(lost_increment);
-      increment[CLIPPED] <= 9'(clipped_increment);
+      increment[UPDATE] <= 17'(update_done);
+      increment[FRAME] <= 17'(frame_start);
+      increment[ECC] <= 17'(link_counts.ecc_corrected);
+      increment[HEADER] <= 17'(link_counts.header_errors);
+      increment[FRAMING] <= 17'(link_counts.framing_errors) + 17'(framing_increment);
+      increment[LOST] <= 17'(link_counts.lost_words) + 17'(lost_increment);
+      increment[CLIPPED] <= 17'(clipped_increment);
       clear_q <= count_clear;
     end
   end
@@ -67,16 +67,16 @@ module core_status
   logic [15:0] counter [COUNTERS];
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    logic [16:0] sum;
+    logic [17:0] sum;
 
-    assign sum = 17'(counter[index]) + 17'(increment[index]);
+    assign sum = 18'(counter[index]) + 18'(increment[index]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         counter[index] <= '0;
       end else if (clear_q) begin
-        counter[index] <= 16'(increment[index]);
-      end else if (sum[16]) begin
+        counter[index] <= increment[index][16] ? 16'hFFFF : increment[index][15:0];
+      end else if (sum[17:16] != 2'b00) begin
         counter[index] <= 16'hFFFF;
       end else begin
         counter[index] <= sum[15:0];

@@ -132,7 +132,13 @@ module link_parser (
               held_valid_next = 1'b1;
               held_byte_next = data_byte;
             end else begin
-              header_word_next[8*header_count_next +: 8] = data_byte;
+              // constant indices only, because Yosys keeps just the first of several writes
+              // through a variable part-select whose index changes inside the loop
+              for (int position = 0; position < 9; position++) begin
+                if (header_count_next == 4'(position)) begin
+                  header_word_next[8*position +: 8] = data_byte;
+                end
+              end
             end
             if (header_count_next == 4'd8) begin
               header_complete_next = 1'b1;

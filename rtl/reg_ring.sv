@@ -16,7 +16,7 @@ module reg_ring
   output logic                descramble_enable,
 
   input  logic                clk,
-  input  logic                core_rst_n,
+  input  logic                clk_rst_n,
   output timing_config_t      timing_config,
   output logic                count_clear,
   output logic                bist_start,
@@ -257,7 +257,7 @@ module reg_ring
     .count_clear_write (count_clear_write),
     .bist_start_write  (bist_start_write),
     .clk               (clk),
-    .clk_rst_n         (core_rst_n),
+    .clk_rst_n         (clk_rst_n),
     .timing_config     (timing_config),
     .count_clear       (count_clear),
     .bist_start        (bist_start)
@@ -265,7 +265,7 @@ module reg_ring
 
   status_sync u_status_sync (
     .clk            (clk),
-    .clk_rst_n      (core_rst_n),
+    .clk_rst_n      (clk_rst_n),
     .status         (status),
     .status_events  (status_events),
     .rclk           (rclk),

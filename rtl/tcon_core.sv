@@ -114,10 +114,13 @@ module tcon_core
 
   logic [2:0] pclk_phase;
 
+  // the status and configuration handshakes keep running through a core reset, so the ring
+  // reads the core's reset values and the configuration survives; under TEST_MODE the soft
+  // reset of the core has no effect, PCLK included
   core_reset_ctrl u_core_reset_ctrl (
     .clk                (clk),
     .rst_n              (clk_chip_rst_n),
-    .core_reset_request (core_reset_request),
+    .core_reset_request (core_reset_request && !test_mode),
     .core_reset         (core_reset),
     .pclk               (pclk),
     .pclk_phase         (pclk_phase)
@@ -423,7 +426,7 @@ module tcon_core
     .link_rst_n         (link_rst_n),
     .descramble_enable  (descramble_enable),
     .clk                (clk),
-    .core_rst_n         (core_rst_n),
+    .clk_rst_n          (clk_chip_rst_n),
     .timing_config      (timing_config),
     .count_clear        (count_clear),
     .bist_start         (bist_start),

@@ -54,11 +54,11 @@ package tcon_pkg;
     logic [3:0] ecc_corrected;
     logic [3:0] header_errors;
     logic [3:0] framing_errors;
-    logic [7:0] lost_words;
+    logic [15:0] lost_words;
   } link_counts_t;
 
   typedef struct packed {
-    logic [13:0] unused;
+    logic [5:0] unused;
     logic clipped;
     link_counts_t counts;
     logic [15:0] crc_r;
@@ -68,7 +68,7 @@ package tcon_pkg;
 
   // aborted marks the end of an update that did not complete
   typedef struct packed {
-    logic [61:0] unused;
+    logic [53:0] unused;
     logic aborted;
     link_counts_t counts;
   } status_payload_t;

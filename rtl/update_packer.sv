@@ -78,10 +78,12 @@ module update_packer
     return (sum > 5'd15) ? 4'd15 : sum[3:0];
   endfunction
 
-  function automatic logic [7:0] saturate8(input logic [7:0] count, input logic [1:0] increment);
-    logic [8:0] sum;
-    sum = 9'(count) + 9'(increment);
-    return (sum > 9'd255) ? 8'd255 : sum[7:0];
+  // the lost-word count must hold a whole core reset's worth of dropped words, because
+  // the FIFO stays closed and no entry can carry the count out meanwhile
+  function automatic logic [15:0] saturate16(input logic [15:0] count, input logic [1:0] increment);
+    logic [16:0] sum;
+    sum = 17'(count) + 17'(increment);
+    return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
   // rectangle after clipping
@@ -227,7 +229,7 @@ module update_packer
   // counts go out at most every eight cycles, or at once when a field is half full
   assign counts_waiting = (counts.ecc_corrected != '0) || (counts.header_errors != '0) || (counts.framing_errors != '0)
                           || (counts.lost_words != '0);
-  assign counts_high = counts.ecc_corrected[3] || counts.header_errors[3] || counts.framing_errors[3] || counts.lost_words[7];
+  assign counts_high = counts.ecc_corrected[3] || counts.header_errors[3] || counts.framing_errors[3] || counts.lost_words[15];
   assign status_due = counts_waiting && ((holdoff == '0) || counts_high) && !close_pending;
 
   always_comb begin
@@ -278,15 +280,29 @@ module update_packer
       if (pixel_inside[pixel]) begin
         if ((queue_length == 2'd0) || queue_complete[tail]) begin
           tail = queue_length;
-          queue[tail].band = line_band_now;
-          queue[tail].row = line_row_now;
-          queue[tail].column = pixel_column[pixel];
-          queue[tail].mask = '0;
+          for (int entry = 0; entry < 4; entry++) begin
+            if (tail == 2'(entry)) begin
+              queue[entry].band = line_band_now;
+              queue[entry].row = line_row_now;
+              queue[entry].column = pixel_column[pixel];
+              queue[entry].mask = '0;
+            end
+          end
           queue_length = queue_length + 2'd1;
         end
-        queue[tail].mask[pixel_lane[pixel]] = 1'b1;
-        queue[tail].data[16*pixel_lane[pixel] +: 16] = pixel_data[pixel];
-        queue_complete[tail] = pixel_closes[pixel];
+        // constant indices only: Yosys keeps just the first of several writes through a
+        // variable part-select whose index changes inside the loop
+        for (int entry = 0; entry < 4; entry++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            if (tail == 2'(entry) && pixel_lane[pixel] == 2'(lane)) begin
+              queue[entry].mask[lane] = 1'b1;
+              queue[entry].data[16*lane +: 16] = pixel_data[pixel];
+            end
+          end
+          if (tail == 2'(entry)) begin
+            queue_complete[entry] = pixel_closes[pixel];
+          end
+        end
       end
     end
 
@@ -403,12 +419,12 @@ module update_packer
       increment.ecc_corrected <= 4'(ecc_corrected_increment);
       increment.header_errors <= 4'(header_error_increment);
       increment.framing_errors <= 4'(framing_error_increment);
-      increment.lost_words <= 8'(lost_increment);
+      increment.lost_words <= 16'(lost_increment);
       settling <= take_spill || take_word || update_complete || update_abort;
       counts.ecc_corrected <= saturate4(carry ? 4'd0 : counts.ecc_corrected, increment.ecc_corrected[2:0]);
       counts.header_errors <= saturate4(carry ? 4'd0 : counts.header_errors, increment.header_errors[2:0]);
       counts.framing_errors <= saturate4(carry ? 4'd0 : counts.framing_errors, increment.framing_errors[2:0]);
-      counts.lost_words <= saturate8(carry ? 8'd0 : counts.lost_words, increment.lost_words[1:0]);
+      counts.lost_words <= saturate16(carry ? 16'd0 : counts.lost_words, increment.lost_words[1:0]);
       if (status_write) begin
         holdoff <= STATUS_HOLDOFF;
       end else if (holdoff != '0) begin

@@ -26,8 +26,9 @@ package tcon_model;
     EVENT_PACKET,
     EVENT_COMPLETE,
     EVENT_ABORT,
-EVENT_LOCK_DROP,
-    EVENT_UNKNOWN_CONTROL
+    EVENT_LOCK_DROP,
+    EVENT_UNKNOWN_CONTROL,
+    EVENT_HEADER_CUT
   } event_kind_t;
 
   typedef enum int {
@@ -40,7 +41,8 @@ EVENT_LOCK_DROP,
     ERROR_SS_EARLY,
     ERROR_EU_EARLY,
     ERROR_LOCK_LOSS,
-    ERROR_UNKNOWN_BETWEEN_LINES
+    ERROR_UNKNOWN_BETWEEN_LINES,
+    ERROR_UNKNOWN_IN_LINE
   } link_error_t;
 
   typedef struct {
@@ -64,6 +66,8 @@ EVENT_LOCK_DROP,
     bit lead;
     int lead_gap;
     bit lead_interrupted;
+    bit lead_unknown;
+    int header_unknown_at;
     int framing;
     int fill_period;
     int fill_count;
@@ -233,6 +237,8 @@ EVENT_LOCK_DROP,
     update.lead = 1'b0;
     update.lead_gap = 0;
     update.lead_interrupted = 1'b0;
+    update.lead_unknown = 1'b0;
+    update.header_unknown_at = -1;
     update.framing = 6;
     update.fill_period = 0;
     update.fill_count = 1;
@@ -379,11 +385,15 @@ EVENT_LOCK_DROP,
         push_symbol(SYMBOL_FILL);
     endfunction
 
+    // optional unknown control symbol before one header byte
     static function void push_packet(input bit [63:0] header, input bit [7:0] check, input event_kind_t kind,
-                                     input int update);
+                                     input int update, input int unknown_at = -1);
       push_symbol(SYMBOL_SS);
-      for (int byte_index = 0; byte_index < 8; byte_index++)
+      for (int byte_index = 0; byte_index < 8; byte_index++) begin
+        if (byte_index == unknown_at)
+          push_symbol(SYMBOL_UNKNOWN, EVENT_UNKNOWN_CONTROL, -1);
         push_data(header[8 * byte_index +: 8]);
+      end
       push_symbol({1'b0, check}, kind, update);
     endfunction
 
@@ -442,13 +452,15 @@ EVENT_LOCK_DROP,
         push_packet(lead_header, header_check(lead_header), EVENT_NONE, -1);
         for (int i = 0; i < update.lead_gap; i++)
           push_symbol((i == 1) ? SYMBOL_SR : SYMBOL_FILL);
+        if (update.lead_unknown)
+          push_symbol(SYMBOL_UNKNOWN, EVENT_UNKNOWN_CONTROL, -1);
         if (update.lead_interrupted) begin
           bit [63:0] other_header;
           other_header = header_word(5, 0, 0, 0, 0, update.sequence_number);
           push_packet(other_header, header_check(other_header), EVENT_NONE, -1);
         end
       end
-      push_packet(header ^ update.header_flip, check ^ update.check_flip, EVENT_PACKET, id);
+      push_packet(header ^ update.header_flip, check ^ update.check_flip, EVENT_PACKET, id, update.header_unknown_at);
 
       lines = update.height;
       if (update.error == ERROR_SS_EARLY || update.error == ERROR_EU_EARLY)
@@ -461,13 +473,14 @@ EVENT_LOCK_DROP,
         line_uncertain = update.header_accepted && update.error_line == line &&
                          (update.error == ERROR_LE_INDEX || update.error == ERROR_SHORT_LINE ||
                           update.error == ERROR_LONG_LINE || update.error == ERROR_CONTROL_IN_LINE ||
-                          update.error == ERROR_LOCK_LOSS);
+                          update.error == ERROR_UNKNOWN_IN_LINE || update.error == ERROR_LOCK_LOSS);
         if (update.error_line == line) begin
           if (update.error == ERROR_SHORT_LINE)
             pixels = update.width - 1;
           if (update.error == ERROR_LONG_LINE)
             pixels = update.width + 1;
-          if (update.error == ERROR_CONTROL_IN_LINE || update.error == ERROR_LOCK_LOSS)
+          if (update.error == ERROR_CONTROL_IN_LINE || update.error == ERROR_UNKNOWN_IN_LINE ||
+              update.error == ERROR_LOCK_LOSS)
             pixels = update.width / 2;
         end
 
@@ -546,6 +559,12 @@ EVENT_LOCK_DROP,
         end
         if (update.error_line == line && update.error == ERROR_CONTROL_IN_LINE) begin
           push_symbol(SYMBOL_LS, update.header_accepted ? EVENT_ABORT : EVENT_NONE, id);
+          stop = 1'b1;
+          continue;
+        end
+        // an unknown control symbol inside a line aborts and counts once
+        if (update.error_line == line && update.error == ERROR_UNKNOWN_IN_LINE) begin
+          push_symbol(SYMBOL_UNKNOWN, update.header_accepted ? EVENT_ABORT : EVENT_UNKNOWN_CONTROL, id);
           stop = 1'b1;
           continue;
         end

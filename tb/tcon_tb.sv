@@ -10,6 +10,8 @@ interface tcon_pins;
   logic LINK_LOCK = 1'b0;
   logic RST_N = 1'b0;
   logic TEST_MODE = 1'b0;
+  logic reset_level = 1'b0;
+  logic test_level = 1'b0;
   logic SCAN_EN = 1'b0;
   logic RING_IN = 1'b0;
   wire RING_OUT;
@@ -26,12 +28,13 @@ class tcon_bench extends tcon_reference;
   localparam real LCLK_PERIOD = 11.111;
   localparam real RCLK_PERIOD = 100.0;
 
-  // a domain released by a two-stage synchronizer serves from the third rising edge of its clock
-  // after RST_N rises
-  localparam int FIRST_SERVED_EDGE = 3;
+  // first edges served after RST_N
+  localparam int RING_FIRST_EDGE = 4;
+  localparam int LINK_FIRST_EDGE = 6;
 
   // ten engines test every macro at once: 20,480 cycles and about ten guard cycles
   localparam int MBIST_CYCLES_MAX = 20490;
+  localparam int BIST_OFFSET_STEP = 4;
 
   // register map
   localparam bit [7:0] REG_CHIP_ID = 8'h00;
@@ -115,7 +118,6 @@ class tcon_bench extends tcon_reference;
   bit [15:0] model_bist_status;
   bit [15:0] model_bist_fail;
   int open_update = -1;
-  int held_update = -1;
   int model_ecc_corrected;
   int model_header_errors;
   int model_framing_errors;
@@ -125,18 +127,26 @@ class tcon_bench extends tcon_reference;
   int model_clipped;
   int model_clipped_extra;
   bit [15:0] model_crc[3];
+  bit [15:0] model_crc_alternative[3];
   bit model_crc_known;
+  bit model_crc_either;
   int frame_starts;
   realtime frame_start_times[$];
   realtime packet_time[int];
   int update_lost_min[int];
   int update_lost_max[int];
 
-  // core disruptions (core reset, MBIST, chip reset), as windows on the capture time
+  // last disruption of the core
+  localparam int DISRUPT_RESET = 0;
+  localparam int DISRUPT_BIST = 1;
+  int disrupt_kind = DISRUPT_RESET;
+  bit word_logging = 1'b0;
+  realtime logged_capture[$];
   realtime disrupt_start_min = -1.0e9;
   realtime disrupt_start_max = -1.0e9;
   realtime disrupt_end_min = -1.0e9;
   realtime disrupt_end_max = -1.0e9;
+  realtime disrupt_end_slack = 60.0;
   realtime link_hold_start = 1.0e12;
   realtime link_hold_end = 1.0e12;
   int words_seen[int];
@@ -220,7 +230,6 @@ class tcon_bench extends tcon_reference;
     model_bist_status = 16'h0000;
     model_bist_fail = 16'h0000;
     open_update = -1;
-    held_update = -1;
     model_ecc_corrected = 0;
     model_header_errors = 0;
     model_framing_errors = 0;
@@ -230,6 +239,7 @@ class tcon_bench extends tcon_reference;
     model_clipped = 0;
     model_clipped_extra = 0;
     model_crc_known = 1'b1;
+    model_crc_either = 1'b0;
     model_crc[0] = 16'h0000;
     model_crc[1] = 16'h0000;
     model_crc[2] = 16'h0000;
@@ -279,19 +289,44 @@ class tcon_bench extends tcon_reference;
     irq_event_ns[irq_bit] = when;
   endfunction
 
-  // loss state of a word captured at a given time: 0 kept, 1 lost, 2 either
-  function int loss_state(input realtime capture);
-    realtime entry_min;
+  // an entry against the last disruption: 0 before, 1 at its start, 2 during, 3 at its end, 4 after
+  localparam real ENTRY_LATENCY = 24.0;
+
+  function int entry_phase(input realtime capture);
+    realtime end_min;
+    if (capture > disrupt_end_max + disrupt_end_slack)
+      return 4;
+    if (capture + cycles(ENTRY_LATENCY) < disrupt_start_min)
+      return 0;
+    // a held core is released four CLK cycles before PCLK rises again
+    end_min = disrupt_end_min;
+    if (core_reset_requested && pclk_held && $realtime - cycles(4) > end_min)
+      end_min = $realtime - cycles(4);
+    if (capture > disrupt_start_max && capture + 60.0 < end_min)
+      return 2;
+    if (capture <= disrupt_start_max)
+      return 1;
+    return 3;
+  endfunction
+
+  // word loss: 0 kept, 1 lost and counted, 2 either, 3 lost and maybe counted
+  function int loss_state(input realtime capture, input int id);
+    int word_phase;
+    int packet_phase;
+    int loss;
     if (capture >= link_hold_start - 400.0 && capture <= link_hold_end)
       return (capture > link_hold_start + 100.0) ? 3 : 2;
-    entry_min = disrupt_start_min - cycles(REQUEST_LATENCY);
-    if (capture < entry_min)
-      return 0;
-    if (capture > disrupt_end_max + 60.0)
-      return 0;
-    if (capture >= disrupt_start_max && capture + 60.0 < disrupt_end_min)
-      return 1;
-    return 2;
+    word_phase = entry_phase(capture);
+    packet_phase = packet_time.exists(id) ? entry_phase(packet_time[id]) : 4;
+    case (word_phase)
+      0: loss = 0;
+      1: loss = 2;
+      2: loss = 1;
+      default: loss = (packet_phase <= 2) ? 1 : (packet_phase == 3) ? 2 : 0;
+    endcase
+    if (loss == 0 && capture >= clk_stop_start - 100.0 && capture <= clk_stop_end + 300.0)
+      loss = 2;
+    return loss;
   endfunction
 
   function void add_request(input realtime earliest, input realtime latest, input bit maybe);
@@ -404,9 +439,15 @@ class tcon_bench extends tcon_reference;
   endfunction
 
   // symbols captured at this LCLK edge are those driven after the previous one
+  int link_edges = 0;
+
+  realtime link_edge_ns = 0.0;
+
   function void link_edge();
     realtime now;
     now = $realtime;
+    link_edges++;
+    link_edge_ns = now;
     for (int i = 0; i < in_flight_count; i++)
       link_capture(in_flight[i], now);
     in_flight_count = 0;
@@ -478,6 +519,10 @@ class tcon_bench extends tcon_reference;
         model_framing_errors++;
         irq_event(IRQ_LINK_ERROR, now);
       end
+      EVENT_HEADER_CUT: begin
+        model_header_errors++;
+        irq_event(IRQ_LINK_ERROR, now);
+      end
       EVENT_LOCK_DROP: begin
         lock_drop_cycles = 4;
         if (entry.index != 0) begin
@@ -509,9 +554,9 @@ class tcon_bench extends tcon_reference;
     int band;
     if (bist_running && !bist_cleared && bist_finished())
       bist_clear_store();
-    loss = loss_state(now);
-    if (entry.update == held_update && now >= disrupt_start_min)
-      loss = (now > disrupt_start_max) ? 1 : 2;
+    loss = loss_state(now, entry.update);
+    if (word_logging)
+      logged_capture.push_back(now);
     if (!words_seen.exists(entry.update))
       words_seen[entry.update] = 0;
     words_seen[entry.update]++;
@@ -529,7 +574,11 @@ class tcon_bench extends tcon_reference;
       update_lost_max[entry.update]++;
       model_lost_min++;
       model_lost_max++;
-      irq_event(IRQ_LINK_ERROR, now);
+      // words dropped while the core is held are counted once it is released
+      if (core_reset_requested)
+        irq_maybe_ns[IRQ_LINK_ERROR] = now;
+      else
+        irq_event(IRQ_LINK_ERROR, now);
       return;
     end
     if (loss == 2) begin
@@ -564,12 +613,15 @@ class tcon_bench extends tcon_reference;
   function void bist_clear_store();
     bist_cleared = 1'b1;
     store_clear(tb_pkg::bist_last_fall_ns);
+    // functional access resumes two cycles after the fall
     disrupt_end_min = tb_pkg::bist_last_fall_ns;
-    disrupt_end_max = tb_pkg::bist_last_fall_ns + cycles(8) + 100.0;
+    disrupt_end_max = tb_pkg::bist_last_fall_ns;
+    disrupt_end_slack = 0.0;
   endfunction
 
   function void packet_captured(input int id, input realtime now);
-    packet_time[id] = now;
+    // the packet start was captured three LCLK cycles before its check byte
+    packet_time[id] = now - 3.0 * LCLK_PERIOD;
     open_update = updates[id].header_accepted ? id : -1;
 
     // while the frame is not valid an update after a lead is a normal one
@@ -584,37 +636,66 @@ class tcon_bench extends tcon_reference;
     end
   endfunction
 
+  // completion against the last disruption
+  int deferred_updates[$];
+  realtime deferred_times[$];
+
   function void update_completed(input int id, input realtime now);
     int lost_min;
     int lost_max;
-    bit after_disruption;
+    int packet_phase;
+    int end_phase;
+    bit counted;
+    bit excluded;
     if (id == open_update)
       open_update = -1;
     lost_min = update_lost_min.exists(id) ? update_lost_min[id] : 0;
     lost_max = update_lost_max.exists(id) ? update_lost_max[id] : 0;
+    packet_phase = packet_time.exists(id) ? entry_phase(packet_time[id]) : 4;
+    end_phase = entry_phase(now);
 
-    // an update ending in a core reset is aborted, and one that MBIST cut may or may not complete
-    if (id != held_update && now >= disrupt_start_max && now < disrupt_end_min) begin
-      note($sformatf("update %0d ends while the core is held", id));
+    // judged once the release is known
+    if (core_reset_requested && pclk_held && (packet_phase == 3 || end_phase == 3)) begin
+      deferred_updates.push_back(id);
+      deferred_times.push_back(now);
       return;
     end
-    if (id == held_update) begin
-      note($sformatf("update %0d, cut by MBIST, may or may not complete", id));
-      model_update_extra++;
-      model_crc_known = 1'b0;
+    counted = packet_phase == 4 || (packet_phase == 0 && end_phase == 0);
+    excluded = packet_phase == 2 || (packet_phase <= 1 && end_phase >= 2);
+
+    // a core in reset may drop the end entry, which the specification leaves open
+    if (disrupt_kind == DISRUPT_BIST || end_phase == 0 || end_phase == 4) begin
+      model_crc_either = 1'b0;
+      if (updates[id].clipped)
+        model_clipped++;
+    end else begin
+      model_crc_alternative = model_crc;
+      model_crc_either = 1'b1;
       if (updates[id].clipped)
         model_clipped_extra++;
-      irq_maybe_ns[IRQ_UPDATE_DONE] = now;
-      add_request(now, 1.0e12, 1'b1);
-      return;
     end
-    model_update_count++;
     model_crc[0] = updates[id].crc_red;
     model_crc[1] = updates[id].crc_green;
     model_crc[2] = updates[id].crc_blue;
-    model_crc_known = 1'b1;
-    if (updates[id].clipped)
-      model_clipped++;
+
+    if (excluded) begin
+      note($sformatf("update %0d ends without completing, the core did not take its packet after the disruption", id));
+      return;
+    end
+    if (!counted) begin
+      note($sformatf("update %0d may or may not complete", id));
+      model_update_extra++;
+      irq_maybe_ns[IRQ_UPDATE_DONE] = now;
+      add_request(now, 1.0e12, 1'b1);
+      if (updates[id].whole_frame && valid_state != 1 && lost_min == 0) begin
+        note($sformatf("update %0d may or may not make the frame valid", id));
+        set_valid(2, now, now + cycles(VALID_LATENCY));
+        irq_maybe_ns[IRQ_FRAME_VALID] = now;
+      end
+      return;
+    end
+
+    model_update_count++;
     irq_event(IRQ_UPDATE_DONE, now);
 
     // start request, with the early-transport exception
@@ -630,14 +711,14 @@ class tcon_bench extends tcon_reference;
     end
 
     // frame valid
-    after_disruption = packet_time.exists(id) && packet_time[id] > disrupt_end_max;
     if (updates[id].whole_frame && valid_state != 1) begin
-      if (sets_frame_valid(updates[id], lost_max != 0, after_disruption)) begin
+      if (sets_frame_valid(updates[id], lost_max != 0, 1'b1)) begin
         set_valid(1, now, now + cycles(VALID_LATENCY));
         irq_event(IRQ_FRAME_VALID, now);
-      end else if (lost_min == 0 && packet_time.exists(id) && packet_time[id] > disrupt_end_min) begin
+      end else if (lost_min == 0) begin
         note($sformatf("update %0d may or may not make the frame valid", id));
         set_valid(2, now, now + cycles(VALID_LATENCY));
+        irq_maybe_ns[IRQ_FRAME_VALID] = now;
       end
     end
   endfunction
@@ -670,6 +751,8 @@ class tcon_bench extends tcon_reference;
   ring_bit_t ring_flight[$];
   realtime last_reset_fall = -1.0e9;
   bit irq_history[$];
+  bit irq_recording = 1'b0;
+  bit irq_sample[int];
 
   function int ring_enqueue(input bit write, input bit [7:0] address, input bit [15:0] data,
                             input int serve = -1, input bit [1:0] device = 2'b01);
@@ -713,6 +796,8 @@ class tcon_bench extends tcon_reference;
     ring_frame_t frame;
     int position;
     bit read_served;
+    if (test_mode_active)
+      return;
     if (!pins.RST_N || last_reset_fall > ring_bit.driven) begin
       if (tb_pkg::checks_enabled && observed !== 1'b0)
         fail("RING_OUT not 0 during or after chip reset");
@@ -751,21 +836,46 @@ class tcon_bench extends tcon_reference;
   bit ring_bit_out = 1'b0;
   event rclk_edge;
 
+  int ring_edges = 0;
+
+  bit ring_out_sampled = 1'b0;
+  bit irq_sampled = 1'b0;
+
   function void ring_edge();
     ring_edge_ns = $realtime;
-    irq_history.push_back(pins.IRQ);
+    ring_edges++;
+    irq_history.push_back(irq_sampled);
+    if (irq_recording)
+      irq_sample[ring_edges] = irq_sampled;
     if (irq_history.size() > 8)
       void'(irq_history.pop_front());
     if (ring_flight.size() >= 5)
-      ring_judge(ring_flight.pop_front(), pins.RING_OUT);
+      ring_judge(ring_flight.pop_front(), ring_out_sampled);
+    // the sample was taken before the bit driven at the last edge reached RING_IN
+    if (test_mode_active && ring_echo_checks >= 0) begin
+      ring_echo_checks++;
+      if (ring_out_sampled !== ring_bit_earlier)
+        ring_echo_errors++;
+    end
+    ring_bit_earlier = ring_bit_out;
     irq_check();
     pclk_check();
     ->rclk_edge;
   endfunction
 
+  // under TEST_MODE the ring runs on CLK, and runs of at least two RCLK periods address no device
+  localparam bit [15:0] TEST_RING_PATTERN = 16'b1100_1110_0011_0001;
+  int ring_echo_checks = -1;
+  bit ring_bit_earlier = 1'b0;
+  int ring_echo_errors = 0;
+
   function void ring_drive();
     ring_bit_t ring_bit;
-    if (ring_queue.size() > 0 && pins.RST_N) begin
+    if (test_mode_active && ring_echo_checks >= 0) begin
+      ring_bit.value = TEST_RING_PATTERN[ring_edges % 16];
+      ring_bit.frame = -1;
+      ring_bit.position = 0;
+    end else if (ring_queue.size() > 0 && pins.RST_N) begin
       ring_bit = ring_queue.pop_front();
     end else begin
       ring_bit.value = 1'b0;
@@ -807,8 +917,10 @@ class tcon_bench extends tcon_reference;
       REG_CTRL: return 16'h0003;
       REG_IRQ_ENABLE: return 16'h001F;
       REG_LINK_CTRL: return 16'h0001;
-      REG_H_ACTIVE, REG_H_BLANK, REG_H_SYNC_START, REG_H_SYNC_WIDTH, REG_V_ACTIVE, REG_V_BLANK_MIN,
-      REG_V_SYNC_START, REG_V_SYNC_WIDTH, REG_LONGEST, REG_ET_MARGIN: return 16'hFFFF;
+      REG_H_ACTIVE: return 16'h01FF;
+      REG_V_ACTIVE, REG_ET_MARGIN: return 16'h00FF;
+      REG_H_BLANK, REG_H_SYNC_START, REG_H_SYNC_WIDTH, REG_V_BLANK_MIN, REG_V_SYNC_START, REG_V_SYNC_WIDTH,
+      REG_LONGEST: return 16'h03FF;
       default: return 16'h0000;
     endcase
   endfunction
@@ -920,7 +1032,9 @@ class tcon_bench extends tcon_reference;
       fail($sformatf("macro %0d written at word %0d with %h, no write expected", band, access.address, access.data));
   endfunction
 
+  // the log is read at PCLK rises, which stop while the core is held, so it is judged first
   function void flush_expected_writes();
+    read_logs();
     for (int band = 0; band < tb_pkg::BANDS; band++)
       expected_writes[band].delete();
   endfunction
@@ -953,73 +1067,100 @@ class tcon_bench extends tcon_reference;
     return 1'b0;
   endfunction
 
-  // east outputs: once running, PCLK is high for exactly four CLK cycles and low for exactly four
-  // (longer only while the core is held in reset), and PIX, DE, HSYNC and VSYNC change only at the
-  // second rising CLK edge after the edge that raises PCLK. The only other changes allowed are to
-  // all zero: while RST_N is low, and at the edge that lowers PCLK while a requested core reset is
-  // taking hold. While the core is held, PCLK and the east outputs are 0.
+  // east outputs, timed in CLK edges so that a stopped CLK is no fault. Besides the change at the
+  // second edge after a PCLK rise they may only go to 0, under RST_N or at the PCLK fall that
+  // applies a core reset, which is known once PCLK fails to rise four edges later.
+  realtime clk_stop_start = -1.0e9;
+  realtime clk_stop_end = -1.0e9;
+  bit test_mode_active = 1'b0;
   bit core_reset_requested = 1'b0;
   bit pclk_held = 1'b1;
   realtime pclk_rise_ns = -1.0e9;
   realtime pclk_fall_ns = -1.0e9;
+  int pclk_rise_edge = -100;
+  int pclk_fall_edge = -100;
   int pclk_rises = 0;
+  int clk_rises = 0;
+  realtime clk_rise_ns = -1.0e9;
+  bit clk_hold = 1'b0;
+  int zero_at_fall_edge = -100;
+  bit east_before_reset = 1'b0;
+  realtime core_reset_applied_ns = -1.0e9;
 
   function bit near(input realtime a, input realtime b);
     return (a - b) < 0.01 && (b - a) < 0.01;
   endfunction
 
+  function bit pclk_judged();
+    return tb_pkg::checks_enabled && pins.RST_N && !test_mode_active;
+  endfunction
+
   function void pclk_edge();
-    if (tb_pkg::checks_enabled && pins.RST_N) begin
+    if (pclk_judged()) begin
       if (pins.PCLK === 1'b1) begin
-        if (!pclk_held && !near($realtime - pclk_fall_ns, cycles(4)))
-          fail($sformatf("PCLK low for %0.2f cycles", ($realtime - pclk_fall_ns) / clk_period));
-        if (pclk_held && $realtime - pclk_fall_ns < cycles(4) - 0.01)
-          fail($sformatf("PCLK low for %0.2f cycles across a reset", ($realtime - pclk_fall_ns) / clk_period));
+        if (!pclk_held && clk_rises - pclk_fall_edge != 4)
+          fail($sformatf("PCLK low for %0d CLK cycles", clk_rises - pclk_fall_edge));
+        if (pclk_held && clk_rises - pclk_fall_edge < 4)
+          fail($sformatf("PCLK low for %0d CLK cycles across a reset", clk_rises - pclk_fall_edge));
+        if (!pclk_held && zero_at_fall_edge == pclk_fall_edge)
+          fail("east outputs went to 0 at a PCLK fall where no core reset was applied");
+        if (pclk_held && core_reset_requested && release_write_ns != 0.0 && $realtime > release_write_ns)
+          core_released();
         pclk_held = 1'b0;
-        pclk_rise_ns = $realtime;
         pclk_rises++;
-      end else begin
-        if (!near($realtime - pclk_rise_ns, cycles(4)))
-          fail($sformatf("PCLK high for %0.2f cycles", ($realtime - pclk_rise_ns) / clk_period));
-        pclk_fall_ns = $realtime;
+      end else if (clk_rises - pclk_rise_edge != 4) begin
+        fail($sformatf("PCLK high for %0d CLK cycles", clk_rises - pclk_rise_edge));
       end
+    end
+    if (pins.PCLK === 1'b1) begin
+      pclk_rise_ns = $realtime;
+      pclk_rise_edge = clk_rises;
     end else begin
-      if (pins.PCLK === 1'b1)
-        pclk_rise_ns = $realtime;
-      else
-        pclk_fall_ns = $realtime;
+      pclk_fall_ns = $realtime;
+      pclk_fall_edge = clk_rises;
     end
   endfunction
 
   function void east_change();
     bit allowed;
     bit zero;
-    if (!tb_pkg::checks_enabled)
+    if (!tb_pkg::checks_enabled || test_mode_active)
       return;
     zero = {pins.PIX, pins.DE, pins.HSYNC, pins.VSYNC} === '0;
-    allowed = near($realtime, pclk_rise_ns + cycles(2));
+    allowed = clk_rises == pclk_rise_edge + 2 && near($realtime, clk_rise_ns);
     if (zero && (!pins.RST_N || near($realtime, last_reset_fall)))
       allowed = 1'b1;
-    if (zero && core_reset_requested && near($realtime, pclk_rise_ns + cycles(4)))
+    if (zero && core_reset_requested && clk_rises == pclk_fall_edge && near($realtime, pclk_fall_ns)) begin
       allowed = 1'b1;
+      zero_at_fall_edge = clk_rises;
+    end
     if (!allowed)
-      fail($sformatf("east outputs changed %0.2f cycles after the PCLK rise", ($realtime - pclk_rise_ns) / clk_period));
+      fail($sformatf("east outputs changed %0d CLK edges after the PCLK rise", clk_rises - pclk_rise_edge));
     if (!zero && (!pins.RST_N || pclk_held))
       fail("east outputs not 0 while the core is in reset");
   endfunction
 
-  // PCLK keeps running, checked on every RCLK cycle
+  // PCLK running, or held by a core reset
   function void pclk_check();
-    realtime last_edge;
-    if (!tb_pkg::checks_enabled)
+    if (!tb_pkg::checks_enabled || test_mode_active)
       return;
-    last_edge = (pclk_rise_ns > pclk_fall_ns) ? pclk_rise_ns : pclk_fall_ns;
-    if (!pins.RST_N || (core_reset_requested && pins.PCLK === 1'b0 && $realtime - last_edge > cycles(4.5)))
+    if (!pins.RST_N) begin
       pclk_held = 1'b1;
+    end else if (!pclk_held && pins.PCLK === 1'b0 && clk_rises - pclk_fall_edge > 4) begin
+      if (core_reset_requested) begin
+        pclk_held = 1'b1;
+        core_reset_applied_ns = pclk_fall_ns;
+        east_before_reset = zero_at_fall_edge == pclk_fall_edge;
+        if ({pins.PIX, pins.DE, pins.HSYNC, pins.VSYNC} !== '0)
+          fail("east outputs not 0 after the PCLK fall at which the core reset was applied");
+      end else begin
+        fail("PCLK stopped");
+      end
+    end
     if (pclk_held && pins.PCLK !== 1'b0 && $realtime - last_reset_fall > 1.0)
       fail("PCLK not 0 while the core is in reset");
-    if (pins.RST_N && !pclk_held && $realtime - last_edge > cycles(4.5))
-      fail("PCLK stopped");
+    if (pclk_held && pins.RST_N && {pins.PIX, pins.DE, pins.HSYNC, pins.VSYNC} !== '0)
+      fail("east outputs not 0 while the core is in reset");
   endfunction
 
   // IRQ against the model on every RCLK cycle: 1 when an enabled bit is surely set, 0 when every
@@ -1031,7 +1172,7 @@ class tcon_bench extends tcon_reference;
     bit [4:0] enable;
     bit all_clear;
     enable = ring_register[REG_IRQ_ENABLE][4:0];
-    if (irq_hold || now < irq_enable_ns + 2.0 * RCLK_PERIOD)
+    if (irq_hold || now < irq_enable_ns + 2.0 * RCLK_PERIOD || now < clk_stop_end + RING_SETTLE_NS)
       return 2;
     all_clear = 1'b1;
     for (int irq_bit = 0; irq_bit < 5; irq_bit++) begin
@@ -1049,16 +1190,16 @@ class tcon_bench extends tcon_reference;
 
   function void irq_check();
     int expected;
-    if (!tb_pkg::checks_enabled)
+    if (!tb_pkg::checks_enabled || test_mode_active)
       return;
     if (!pins.RST_N) begin
-      if ($realtime - last_reset_fall > RCLK_PERIOD && pins.IRQ !== 1'b0)
+      if ($realtime - last_reset_fall > RCLK_PERIOD && irq_sampled !== 1'b0)
         fail("IRQ high while RST_N is low");
       return;
     end
     expected = irq_expected($realtime);
-    if (expected != 2 && pins.IRQ !== expected[0])
-      fail($sformatf("IRQ %b, expected %0d from IRQ_STATUS and IRQ_ENABLE", pins.IRQ, expected));
+    if (expected != 2 && irq_sampled !== expected[0])
+      fail($sformatf("IRQ %b, expected %0d from IRQ_STATUS and IRQ_ENABLE", irq_sampled, expected));
   endfunction
 
   function void reset_falling();
@@ -1198,7 +1339,7 @@ class tcon_bench extends tcon_reference;
     begin
       now = $realtime;
       read_logs();
-      if (!tb_pkg::checks_enabled || !pins.RST_N)
+      if (!tb_pkg::checks_enabled || !pins.RST_N || test_mode_active)
         return;
       de_now = pins.DE;
       hsync_now = pins.HSYNC;
@@ -1425,14 +1566,32 @@ class tcon_bench extends tcon_reference;
     frame_shows_target = 1'b0;
   endfunction
 
+  task set_reset_pin(input bit level);
+    pins.reset_level = level;
+    while (pins.RST_N !== level)
+      #1.0;
+  endtask
+
+  task set_test_pin(input bit level);
+    pins.test_level = level;
+    while (pins.TEST_MODE !== level)
+      #1.0;
+  endtask
+
   // RST_N held low for a while, at a time that is on no clock edge
-  task chip_reset(input real low_ns = 230.0);
+  task chip_reset(input real low_ns = 230.0, input bit link_asleep = 1'b0);
     bit checking;
     checking = write_check_enable;
     read_logs();
     write_check_enable = 1'b0;
-    pins.RST_N = 1'b0;
+    set_reset_pin(1'b0);
+    if (test_mode_active) begin
+      #(low_ns / 2.0);
+      set_test_pin(1'b0);
+      test_mode_active = 1'b0;
+    end
     set_valid(0, $realtime, $realtime);
+    disrupt_kind = DISRUPT_RESET;
     disrupt_start_min = $realtime;
     disrupt_start_max = $realtime;
     disrupt_end_min = 1.0e12;
@@ -1453,11 +1612,13 @@ class tcon_bench extends tcon_reference;
     read_logs();
     flush_expected_writes();
     write_check_enable = checking;
-    link_go();
-    pins.RST_N = 1'b1;
+    if (!link_asleep)
+      link_go();
+    set_reset_pin(1'b1);
     core_release_ns = $realtime;
     disrupt_end_min = $realtime;
-    disrupt_end_max = $realtime + cycles(3);
+    disrupt_end_max = $realtime;
+    disrupt_end_slack = (LINK_FIRST_EDGE - 1) * LCLK_PERIOD;
     frame_start_times.delete();
     active_changes.delete();
     active_levels.delete();
@@ -1468,13 +1629,15 @@ class tcon_bench extends tcon_reference;
     #40.3;
     tb_pkg::checks_enabled = 1'b1;
     #200.0;
-    core_release_ns = $realtime;
     model_reset_core();
+    disrupt_kind = DISRUPT_RESET;
     disrupt_start_min = 0.0;
     disrupt_start_max = 0.0;
+    set_reset_pin(1'b1);
+    core_release_ns = $realtime;
     disrupt_end_min = $realtime;
-    disrupt_end_max = $realtime + cycles(3);
-    pins.RST_N = 1'b1;
+    disrupt_end_max = $realtime;
+    disrupt_end_slack = (LINK_FIRST_EDGE - 1) * LCLK_PERIOD;
     wait_rclk(3);
     push_symbol(SYMBOL_SR);
     link_go();
@@ -1483,28 +1646,78 @@ class tcon_bench extends tcon_reference;
     write_timing(timing, 1'b0);
   endtask
 
-  // core soft reset: applied and released on the PCLK phase, seen as PCLK stopping and restarting
-  task core_reset_hold(input bit [15:0] control = 16'h0001);
-    realtime limit;
-    core_reset_requested = 1'b1;
-    disrupt_start_min = $realtime;
-    disrupt_start_max = 1.0e12;
+  // ring write that disrupts the core
+  task disruption_write(input bit [7:0] address, input bit [15:0] data, input int kind,
+                        input real latest_cycles);
+    int id;
+    realtime write_ns;
+    read_logs();
+    id = ring_enqueue(1'b1, address, data);
+    while (ring_frames[id].start_ns == 0.0)
+      #(RCLK_PERIOD);
+    write_ns = ring_frames[id].start_ns + 27.0 * RCLK_PERIOD;
+    disrupt_kind = kind;
+    disrupt_start_min = write_ns;
+    disrupt_start_max = write_ns + 16.0 * RCLK_PERIOD + cycles(latest_cycles);
     disrupt_end_min = 1.0e12;
     disrupt_end_max = 1.0e12;
-    ring_write(REG_CTRL, control);
-    disrupt_start_max = $realtime + 16.0 * RCLK_PERIOD + cycles(16);
     set_valid(0, disrupt_start_min, disrupt_start_max);
+    ring_wait(id);
+    ring_written(id);
+  endtask
+
+  // core soft reset. LOST_WORDS restarts at the PCLK fall that applied it, and words captured just
+  // before that fall may also be emptied from the FIFO uncounted.
+  // ring write timed to land on an active pixel
+  task wait_write_in_active();
+    realtime write_ns;
+    int pixels;
+    int column;
+    int line;
+    for (int attempt = 0; attempt < 2000; attempt++) begin
+      @(rclk_edge);
+      if (!display_locked || ring_queue.size() != 0)
+        continue;
+      write_ns = ring_edge_ns + 29.0 * RCLK_PERIOD;
+      pixels = $rtoi((write_ns - pclk_rise_ns) / cycles(8));
+      column = (display_h + pixels) % line_length(active_timing);
+      line = display_v + (display_h + pixels) / line_length(active_timing);
+      if (line < active_timing.v_active - 1 && column >= 2 && column < active_timing.h_active / 2)
+        return;
+    end
+    fail("bench: no ring write found that lands in an active line");
+  endtask
+
+  task core_reset_hold(input bit [15:0] control = 16'h0001, input bit in_active = 1'b0);
+    realtime limit;
+    if (in_active)
+      wait_write_in_active();
+    core_reset_requested = 1'b1;
+    release_write_ns = 0.0;
+    logged_capture.delete();
+    word_logging = 1'b1;
+    disruption_write(REG_CTRL, control, DISRUPT_RESET, 16.0);
     limit = disrupt_start_max + cycles(16);
     while (!pclk_held && $realtime < limit)
       #(RCLK_PERIOD);
     if (!pclk_held)
       fail("PCLK still running after CORE_RESET was set");
+    read_logs();
+    word_logging = 1'b0;
+    disrupt_start_min = core_reset_applied_ns;
+    disrupt_start_max = core_reset_applied_ns;
     model_reset_core();
-    model_crc_known = 1'b1;
-    for (int irq_bit = 0; irq_bit < 5; irq_bit++) begin
-      irq_event_ns[irq_bit] = -1.0e9;
-      irq_maybe_ns[irq_bit] = $realtime;
+    foreach (logged_capture[i]) begin
+      case (entry_phase(logged_capture[i]))
+        1: model_lost_max++;
+        2: begin
+          model_lost_min++;
+          model_lost_max++;
+        end
+        default: ;
+      endcase
     end
+    irq_maybe_ns[IRQ_LINK_ERROR] = $realtime;
     frame_start_times.delete();
     active_changes.delete();
     active_levels.delete();
@@ -1512,39 +1725,49 @@ class tcon_bench extends tcon_reference;
     bist_running = 1'b0;
   endtask
 
-  task core_reset_release(input bit [15:0] control = 16'h0000);
-    int rises;
-    realtime limit;
-    rises = pclk_rises;
-    ring_write(REG_CTRL, control);
-    limit = $realtime + 16.0 * RCLK_PERIOD + cycles(24);
-    while (pclk_rises == rises && $realtime < limit)
-      #(clk_period);
-    if (pclk_rises == rises) begin
-      fail("PCLK did not restart after CORE_RESET was cleared");
-      core_release_ns = $realtime;
-    end else begin
-      core_release_ns = pclk_rise_ns - cycles(4);
-    end
-    disrupt_end_min = core_release_ns - cycles(2);
-    disrupt_end_max = core_release_ns + cycles(1);
+  realtime release_write_ns = 0.0;
+
+  // release seen at the first PCLK rise after the hold
+  function void core_released();
+    core_release_ns = $realtime - cycles(4);
+    disrupt_end_min = core_release_ns;
+    disrupt_end_max = core_release_ns;
+    disrupt_end_slack = 0.0;
     core_reset_requested = 1'b0;
-    requests.delete();
+    foreach (deferred_updates[i])
+      update_completed(deferred_updates[i], deferred_times[i]);
+    deferred_updates.delete();
+    deferred_times.delete();
+    if (model_lost_min > 0)
+      irq_event(IRQ_LINK_ERROR, core_release_ns + 2000.0);
+  endfunction
+
+  task core_reset_release(input bit [15:0] control = 16'h0000);
+    int id;
+    realtime limit;
+    release_write_ns = 0.0;
+    id = ring_enqueue(1'b1, REG_CTRL, control);
+    while (ring_frames[id].start_ns == 0.0)
+      #(RCLK_PERIOD);
+    release_write_ns = ring_frames[id].start_ns + 27.0 * RCLK_PERIOD;
+    disrupt_end_min = release_write_ns;
+    ring_wait(id);
+    ring_written(id);
+    limit = release_write_ns + 16.0 * RCLK_PERIOD + cycles(24);
+    while (core_reset_requested && $realtime < limit)
+      #(clk_period);
+    if (core_reset_requested) begin
+      fail("PCLK did not restart after CORE_RESET was cleared");
+      core_released();
+    end
   endtask
 
   // memory test
   task bist_start();
     tb_pkg::clear_bist_record();
     bist_running = 1'b1;
-    held_update = open_update;
     bist_cleared = 1'b0;
-    disrupt_start_min = $realtime;
-    disrupt_start_max = 1.0e12;
-    disrupt_end_min = 1.0e12;
-    disrupt_end_max = 1.0e12;
-    ring_write(REG_BIST_CTRL, 16'h0001);
-    disrupt_start_max = $realtime + 16.0 * RCLK_PERIOD + cycles(64);
-    set_valid(0, disrupt_start_min, disrupt_start_max);
+    disruption_write(REG_BIST_CTRL, 16'h0001, DISRUPT_BIST, 64.0);
     model_bist_status = 16'h0002;
     model_bist_fail = 16'h0000;
   endtask
@@ -1581,6 +1804,10 @@ class tcon_bench extends tcon_reference;
     expect_register(REG_BIST_FAIL, model_bist_fail, "BIST_FAIL");
   endtask
 
+  function int saturated(input int count);
+    return (count > 16'hFFFF) ? 16'hFFFF : count;
+  endfunction
+
   // counters and CRCs against the model
   task check_counters(input string where);
     bit [15:0] data;
@@ -1588,9 +1815,14 @@ class tcon_bench extends tcon_reference;
     int lowest;
     int highest;
     if (model_crc_known) begin
-      expect_register(REG_CRC_R, model_crc[0], {where, " CRC_R"});
-      expect_register(REG_CRC_G, model_crc[1], {where, " CRC_G"});
-      expect_register(REG_CRC_B, model_crc[2], {where, " CRC_B"});
+      bit [7:0] crc_address[3];
+      crc_address = '{REG_CRC_R, REG_CRC_G, REG_CRC_B};
+      for (int colour = 0; colour < 3; colour++) begin
+        ring_read(crc_address[colour], data, value_ns);
+        if (data !== model_crc[colour] && !(model_crc_either && data === model_crc_alternative[colour]))
+          fail($sformatf("%s CRC register %02h reads %04h, expected %04h%s", where, crc_address[colour], data,
+                         model_crc[colour], model_crc_either ? $sformatf(" or %04h", model_crc_alternative[colour]) : ""));
+      end
     end
     expect_range(REG_UPDATE_COUNT, model_update_count, model_update_count + model_update_extra,
                  {where, " UPDATE_COUNT"});
@@ -1598,7 +1830,7 @@ class tcon_bench extends tcon_reference;
     expect_register(REG_HEADER_ERRORS, model_header_errors, {where, " HEADER_ERRORS"});
     expect_range(REG_FRAMING_ERRORS, model_framing_errors, model_framing_errors + model_framing_extra,
                  {where, " FRAMING_ERRORS"});
-    expect_range(REG_LOST_WORDS, model_lost_min, model_lost_max, {where, " LOST_WORDS"});
+    expect_range(REG_LOST_WORDS, saturated(model_lost_min), saturated(model_lost_max), {where, " LOST_WORDS"});
     expect_range(REG_CLIPPED, model_clipped, model_clipped + model_clipped_extra, {where, " CLIPPED"});
     ring_read(REG_FRAME_COUNT, data, value_ns);
     wait_ns(cycles(DECISION_LEAD) + 100.0);
@@ -1738,6 +1970,81 @@ class tcon_bench extends tcon_reference;
   endtask
 
   // 2: memory test during traffic, a planted fault, and no frame-valid from an update held across it
+  // MC4 and MC7: MBIST at every fourth CLK offset against the band 0 reads (all 32 would cost a
+  // third of the time budget), with band 0 bursts across its start and end. The ring refreshes
+  // the core's commands every third RCLK cycle, so writes keep to one residue of three.
+  task bist_offset_sweep(input int expected_duration);
+    timing_t wide;
+    realtime reference;
+    realtime write_ns;
+    realtime phase;
+    realtime fall_ns;
+    realtime latency;
+    realtime latency_min;
+    realtime latency_max;
+    int target_edge;
+    int duration;
+    int id;
+
+    wide = make_timing(320, 16, 24, 1, 30);
+    write_timing(wide);
+    wait_frames(2);
+    latency_min = 1.0e9;
+    latency_max = -1.0e9;
+    for (int offset = 0; offset < 32; offset += BIST_OFFSET_STEP) begin
+      id = queue_rectangle(0, 0, 320, 24, 160 + offset);
+      wait_words(id, 200);
+      read_logs();
+      reference = last_band_read_ns[0];
+      target_edge = -1;
+      for (int step = 1; step < 240 && target_edge < 0; step++) begin
+        if ((ring_edges + step + 29) % 3 != 0)
+          continue;
+        write_ns = ring_edge_ns + (step + 29) * RCLK_PERIOD;
+        phase = (write_ns - reference) / clk_period;
+        phase = phase - 32.0 * $floor(phase / 32.0);
+        if ($rtoi($floor(phase)) == offset && phase - $floor(phase) > 0.1 && phase - $floor(phase) < 0.9)
+          target_edge = ring_edges + step;
+      end
+      if (target_edge < 0) begin
+        fail($sformatf("bench: no RCLK edge for MBIST offset %0d", offset));
+        continue;
+      end
+      while (ring_edges < target_edge)
+        @(rclk_edge);
+      write_ns = ring_edge_ns + 29.0 * RCLK_PERIOD;
+      bist_start();
+      if (disrupt_start_min != write_ns)
+        fail("bench: MBIST command not written at the intended RCLK edge");
+      while (tb_pkg::bist_rises == 0)
+        #(RCLK_PERIOD);
+      latency = tb_pkg::bist_first_rise_ns - write_ns;
+      if (latency > 16.0 * RCLK_PERIOD + cycles(6))
+        fail($sformatf("A_BIST_EN rose %0.0f ns after the MBIST command was written", latency));
+      if (latency < latency_min)
+        latency_min = latency;
+      if (latency > latency_max)
+        latency_max = latency;
+
+      // bursts across the end and after it
+      fall_ns = tb_pkg::bist_first_rise_ns + cycles(expected_duration - 3);
+      wait_ns(fall_ns - 3000.0 - $realtime);
+      void'(queue_rectangle(0, 4, 320, 6, 200 + offset));
+      wait_ns(fall_ns + cycles(4) - $realtime);
+      void'(queue_rectangle(0, 12, 320, 2, 240 + offset));
+      bist_wait(duration);
+      if (duration != expected_duration)
+        fail($sformatf("MBIST took %0d cycles at offset %0d, %0d before", duration, offset, expected_duration));
+      wait_writes_done();
+    end
+
+    // a changed handshake wait shows as a step of 8.5 cycles
+    if (latency_max - latency_min > cycles(6))
+      fail($sformatf("bench: MBIST start latency varies by %0.1f cycles over the sweep",
+                     (latency_max - latency_min) / clk_period));
+    check_all_status("after the MBIST offset sweep");
+  endtask
+
   task run_mbist();
     timing_t timing;
     update_t update;
@@ -1813,10 +2120,13 @@ class tcon_bench extends tcon_reference;
     wait_writes_done();
     wait_ns(RING_SETTLE_NS);
     check_status("EU after MBIST");
+    check_counters("EU after MBIST");
+    check_crc(id, "EU after MBIST");
 
     // a whole frame sent after MBIST makes the frame valid again
     fill_frame(23);
-    check_all_status("after refill") ;
+    check_all_status("after refill");
+    bist_offset_sweep(duration);
 
     // a core reset clears the MBIST results
     core_reset_hold();
@@ -1897,56 +2207,164 @@ class tcon_bench extends tcon_reference;
     wait_writes_done();
     wait_frames(1);
     check_counters("link awake again");
+
+    // RST_N while the link sleeps resets the FIFO's write side without LCLK
+    stop_lclk_after(32);
+    chip_reset(230.0, 1'b1);
+    wait_rclk(RING_FIRST_EDGE);
+    ring_write(REG_IRQ_ENABLE, 16'h001F);
+    wait_ns(5000.0);
+    read_logs();
+    read_status_asleep("asleep after RST_N");
+    link_go();
+    #((LINK_FIRST_EDGE + 1) * LCLK_PERIOD);
+    push_symbol(SYMBOL_SR);
+    id = queue_rectangle(2, 40, 30, 2, 36);
+    wait_writes_done();
+    wait_ns(RING_SETTLE_NS);
+    check_counters("link awake after RST_N");
+    check_crc(id, "link awake after RST_N");
   endtask
 
-  // 4: core soft reset in the middle of a burst, and an update right after the release
+  // configuration registers store only their field's width
+  task check_register_widths(input string where);
+    bit [7:0] address;
+    for (int index = 0; index < 11; index++) begin
+      address = REG_H_ACTIVE + index;
+      ring_write(address, 16'hFFFF);
+      expect_register(address, write_mask(address), $sformatf("%s register %02h written all ones", where, address));
+    end
+    ring_write(REG_IRQ_ENABLE, 16'hFFFF);
+    expect_register(REG_IRQ_ENABLE, 16'h001F, {where, " IRQ_ENABLE written all ones"});
+  endtask
+
+  task restore_registers(input timing_t timing, input bit [15:0] irq_enable, input bit [15:0] et_margin);
+    ring_write(REG_H_ACTIVE, timing.h_active);
+    ring_write(REG_H_BLANK, timing.h_blank);
+    ring_write(REG_H_SYNC_START, timing.h_sync_start);
+    ring_write(REG_H_SYNC_WIDTH, timing.h_sync_width);
+    ring_write(REG_V_ACTIVE, timing.v_active);
+    ring_write(REG_V_BLANK_MIN, timing.v_blank_min);
+    ring_write(REG_V_SYNC_START, timing.v_sync_start);
+    ring_write(REG_V_SYNC_WIDTH, timing.v_sync_width);
+    ring_write(REG_LONGEST, timing.longest);
+    ring_write(REG_ET_MARGIN, et_margin);
+    ring_write(REG_LINK_CTRL, 16'h0001);
+    ring_write(REG_IRQ_ENABLE, irq_enable);
+    for (int address = REG_CTRL; address <= REG_LINK_CTRL; address++)
+      if (address != REG_IRQ_STATUS)
+        expect_register(address, ring_register[address], "register restored");
+  endtask
+
+  // one-pixel updates starting right after each PCLK fall where the release can come
+  realtime probe_starts[$];
+
+  task release_probe(input int round);
+    update_t update;
+    int fall_edge;
+    realtime fall_ns;
+    int capture_edge;
+    int candidate;
+    while (release_write_ns == 0.0)
+      #(RCLK_PERIOD);
+    fall_edge = clk_rises + 1;
+    while ((fall_edge - pclk_fall_edge) % 8 != 0)
+      fall_edge++;
+    candidate = 0;
+    forever begin
+      fall_ns = clk_rise_ns + (fall_edge - clk_rises) * clk_period;
+      if (fall_ns > release_write_ns + 16.0 * RCLK_PERIOD)
+        break;
+      if (fall_ns > release_write_ns) begin
+        capture_edge = link_edges + $rtoi($floor((fall_ns - link_edge_ns) / LCLK_PERIOD)) + 1;
+        if (capture_edge - link_edges < 2)
+          fail("bench: release probe scheduled too late");
+        while (link_edges < capture_edge - 2)
+          @(link_cycle);
+        update = rectangle(64 + 4 * round + (candidate % 4), 2 + candidate / 4, 1, 1, 150 + 20 * round + candidate);
+        void'(send_update(update));
+        probe_starts.push_back(link_edge_ns + 2.0 * LCLK_PERIOD);
+        candidate++;
+      end
+      fall_edge += 8;
+    end
+  endtask
+
+  // 4: core soft reset in mid-burst, an update held across the release, updates right after releases
   task run_core_reset();
     timing_t timing;
     update_t update;
     int id;
-    int dropped;
+    int held;
+    int first_after;
 
     timing = make_timing(32, 16, 24, 2, 60);
     power_up(timing);
     write_check_enable = 1'b1;
     tb_pkg::log_enable = 1'b1;
     fill_frame(41);
+    check_irq("before core reset");
 
-    update = default_update();
-    update.pattern = 42;
-    id = queue_update(update);
-    wait_words(id, 3000);
-    dropped = 19200 - words_seen[id] + 64;
-    core_reset_hold();
+    // held update: words lost, no completion, CRCs loaded
+    update = rectangle(0, 0, 320, 120, 42);
+    held = queue_update(update);
+    wait_words(held, 1500);
+    core_reset_hold(16'h0001, 1'b1);
+    if (east_before_reset == 0)
+      fail("bench: the core reset did not meet an active pixel");
     wait_rclk(16);
     expect_register(REG_UPDATE_COUNT, 16'h0000, "UPDATE_COUNT in core reset");
     expect_register(REG_FRAME_COUNT, 16'h0000, "FRAME_COUNT in core reset");
+    expect_register(REG_CRC_R, 16'h0000, "CRC_R in core reset");
     check_status("in core reset");
+    check_irq("in core reset");
+    expect_register(REG_IRQ_ENABLE, 16'h001F, "IRQ_ENABLE in core reset");
     ring_write(REG_BIST_CTRL, 16'h0001);
-    wait_link_idle();
-    flush_expected_writes();
+    ring_write(REG_CTRL, 16'h0009);
+    expect_register(REG_CTRL, 16'h0001, "CTRL after COUNT_CLEAR in core reset");
     core_reset_release();
-    model_lost_min = 0;
-    model_lost_max = dropped;
-    model_framing_extra = 1;
-    irq_maybe_ns[IRQ_LINK_ERROR] = $realtime;
-
-    // the next update starts in the first LCLK cycle after the release shows at PCLK
-    update = default_update();
-    update.pattern = 43;
-    id = queue_update(update);
     wait_writes_done();
-    wait_active_shown();
-    check_all_status("after core reset");
+    wait_ns(RING_SETTLE_NS);
+    check_all_status("after an update held across a core reset");
+    check_crc(held, "update held across a core reset");
     if (tb_pkg::bist_rises != 0)
       fail("MBIST started by a write while the core was held in reset");
 
-    // more resets at other PCLK phases
-    for (int round = 0; round < 3; round++) begin
+    // a whole frame after the release makes the frame valid
+    update = default_update();
+    update.pattern = 43;
+    void'(queue_update(update));
+    wait_writes_done();
+    wait_active_shown();
+    check_all_status("after core reset");
+
+    // more resets, probed after each release
+    for (int round = 0; round < 4; round++) begin
       wait_ns(1234.5 + 377.0 * round);
       core_reset_hold();
-      core_reset_release();
+      wait_rclk(16);
+      expect_register(REG_UPDATE_COUNT, 16'h0000, "UPDATE_COUNT in a later core reset");
+      if (round == 0) begin
+        check_register_widths("in core reset");
+        restore_registers(timing, 16'h001F, 16'd8);
+      end
+      link_auto_sleep = 1'b0;
+      link_go();
+      probe_starts.delete();
+      fork
+        core_reset_release();
+        release_probe(round);
+      join
+      first_after = 0;
+      foreach (probe_starts[i])
+        if (probe_starts[i] > core_release_ns && probe_starts[i] <= core_release_ns + LCLK_PERIOD)
+          first_after++;
+      if (first_after != 1)
+        fail("bench: no update started in the first LCLK cycle after the release");
+      wait_writes_done();
+      link_auto_sleep = 1'b1;
     end
+    check_counters("after updates right after core releases");
     wait_rclk(40);
     check_status("after repeated core resets");
     if (valid_state != 0)
@@ -1959,6 +2377,7 @@ class tcon_bench extends tcon_reference;
     update_t update;
     int id;
     int frame;
+    int release_edge;
 
     timing = make_timing(64, 16, 48, 1, 60);
     power_up(timing);
@@ -1984,13 +2403,26 @@ class tcon_bench extends tcon_reference;
     wait_ns(5000.0);
     check_status("in link reset");
     expect_register(REG_UPDATE_COUNT, 16'd1, "UPDATE_COUNT in link reset");
-    ring_write(REG_CTRL, 16'h0000);
-    link_hold_end = $realtime;
-    wait_ns(16.0 * RCLK_PERIOD);
-    #(4.0 * LCLK_PERIOD);
+
+    // update at the sixth LCLK edge after the release
+    frame = ring_enqueue(1'b1, REG_CTRL, 16'h0000);
+    while (ring_frames[frame].write_ns == 0.0)
+      @(rclk_edge);
+    release_edge = link_edges + $rtoi($ceil((ring_frames[frame].write_ns - link_edge_ns) / LCLK_PERIOD));
+    while (link_edges < release_edge + LINK_FIRST_EDGE - 3)
+      @(link_cycle);
     update = rectangle(7, 20, 50, 20, 53);
     update.start_with_reset = 1'b1;
-    id = queue_update(update);
+    id = send_update(update);
+    link_hold_end = $realtime;
+    while (link_edges < release_edge + LINK_FIRST_EDGE - 2)
+      @(link_cycle);
+    if (in_flight[0].symbol != SYMBOL_SR || in_flight[1].symbol != SYMBOL_SS ||
+        link_edge_ns + LCLK_PERIOD - (LINK_FIRST_EDGE - 1) * LCLK_PERIOD < ring_frames[frame].write_ns ||
+        link_edge_ns + LCLK_PERIOD - LINK_FIRST_EDGE * LCLK_PERIOD > ring_frames[frame].write_ns)
+      fail("bench: first update after the link release not captured at the intended LCLK edge");
+    ring_wait(frame);
+    ring_written(frame);
     wait_writes_done();
     wait_active_shown();
     check_all_status("after link reset");
@@ -2050,25 +2482,90 @@ class tcon_bench extends tcon_reference;
     expect_register(REG_BIST_CTRL, 16'h0000, "BIST_CTRL after the ring reset");
     if (pins.IRQ !== 1'b0)
       fail("IRQ high with IRQ_ENABLE back at 0");
+
+    // frames at the last pulse edge and the next one
+    ring_reset_probe(16, 0);
+    ring_reset_probe(17, 1);
     write_timing(timing, 1'b0);
+    ring_write(REG_ET_MARGIN, 16'd5);
     ring_write(REG_IRQ_ENABLE, 16'h001F);
     wait_writes_done();
     wait_active_shown();
     check_all_status("after the ring reset");
   endtask
 
+  task ring_reset_probe(input int start_edge, input int serve);
+    int reset_frame;
+    int probe_frame;
+    int target;
+    reset_frame = ring_enqueue(1'b1, REG_CTRL, 16'h0004, 1);
+    while (ring_frames[reset_frame].write_ns == 0.0)
+      @(rclk_edge);
+    target = ring_edges + start_edge - 1;
+    while (ring_edges < target)
+      @(rclk_edge);
+    probe_frame = ring_enqueue(1'b0, REG_H_ACTIVE, 16'h0000, serve);
+    ring_wait(probe_frame);
+    if (ring_frames[probe_frame].start_ns != ring_frames[reset_frame].write_ns + start_edge * RCLK_PERIOD)
+      fail("bench: ring reset probe not started at the intended edge");
+    if (serve == 1 && ring_data(probe_frame) !== 16'd320)
+      fail($sformatf("H_ACTIVE reads %0d in the first frame after the ring reset", ring_data(probe_frame)));
+    model_reset_ring();
+    timing_before = timing_after;
+    timing_after = default_timing();
+    timing_write_first = ring_frames[reset_frame].write_ns;
+    timing_settle = ring_frames[reset_frame].write_ns + 32.0 * RCLK_PERIOD;
+  endtask
+
   // 7: one- and two-pixel columns over a band at the full link rate with the shortest framing
+  // CLK stopped in a burst; all but what the FIFO and the link pipeline hold is surely lost
+  localparam int OVERFLOW_HELD_WORDS = 24;
+
+  task clk_stop(input real stop_ns, input int id);
+    int seen;
+    int stopped;
+    seen = words_seen.exists(id) ? words_seen[id] : 0;
+    clk_stop_start = $realtime;
+    clk_stop_end = 1.0e12;
+    clk_hold = 1'b1;
+    #(stop_ns);
+    clk_hold = 1'b0;
+    clk_stop_end = $realtime;
+    stopped = words_seen[id] - seen;
+    if (stopped > OVERFLOW_HELD_WORDS) begin
+      model_lost_min += stopped - OVERFLOW_HELD_WORDS;
+      update_lost_min[id] += stopped - OVERFLOW_HELD_WORDS;
+      irq_event(IRQ_LINK_ERROR, clk_stop_end);
+    end
+    note($sformatf("CLK stopped for %0.0f ns, %0d words captured meanwhile", stop_ns, stopped));
+  endtask
+
   task run_narrow_columns();
     timing_t timing;
+    update_t update;
     int columns[$];
     int widths[$];
     int id;
+    int lost_before;
 
     timing = make_timing(320, 16, 24, 1, 100);
     power_up(timing);
     write_check_enable = 1'b1;
     tb_pkg::log_enable = 1'b1;
+
+    // overflowed whole frame stays invalid
+    update = default_update();
+    update.pattern = 70;
+    id = queue_update(update);
+    wait_words(id, 5000);
+    clk_stop(4000.0, id);
+    wait_writes_done();
+    wait_active_shown();
+    if (update_lost_min[id] == 0)
+      fail("bench: no word surely lost to the stopped CLK");
+    check_all_status("after an overflow");
     fill_frame(71);
+    lost_before = model_lost_max;
 
     columns = '{0, 3, 161, 319, 3, 0, 318, 159, 2, 77, 200, 316};
     widths = '{1, 1, 1, 1, 2, 2, 2, 2, 3, 2, 1, 4};
@@ -2078,8 +2575,8 @@ class tcon_bench extends tcon_reference;
     id = queue_rectangle(17, 0, 1, 240, 91);
     wait_writes_done();
     wait_active_shown();
-    if (model_lost_max != 0)
-      fail("model counts lost words");
+    if (model_lost_max != lost_before)
+      fail("model counts lost words in the narrow columns");
     check_all_status("narrow columns");
   endtask
 
@@ -2138,6 +2635,17 @@ class tcon_bench extends tcon_reference;
     wait_active_shown();
     check_counters("clipping, bottom");
   endtask
+
+  // header cut short; a FILL ending leaves the cut to the next SS
+  function void cut_header(input int bytes, input bit [8:0] ending);
+    push_symbol(SYMBOL_SS);
+    for (int i = 0; i < bytes; i++)
+      push_data(8'(17 * i + 5));
+    if (ending == SYMBOL_FILL)
+      link_stream[$].kind = EVENT_HEADER_CUT;
+    else
+      push_symbol(ending, EVENT_HEADER_CUT);
+  endfunction
 
   // 9: header ECC, framing errors, lock loss, control symbols and link settings
   task run_link_errors();
@@ -2249,6 +2757,39 @@ class tcon_bench extends tcon_reference;
     wait_ns(4000.0);
     check_counters("lock loss and control symbols");
 
+    // unknown control symbols in a header, after a lead and in a line
+    update = rectangle(2, 34, 6, 2, 119);
+    update.header_unknown_at = 3;
+    void'(queue_update(update));
+    update = rectangle(10, 34, 5, 2, 120);
+    update.lead = 1'b1;
+    update.lead_gap = 2;
+    update.lead_unknown = 1'b1;
+    void'(queue_update(update));
+    update = rectangle(20, 34, 12, 3, 121);
+    update.error = ERROR_UNKNOWN_IN_LINE;
+    update.error_line = 1;
+    void'(queue_update(update));
+
+    // headers cut by SS, LE, EU and lost lock
+    push_fill(4);
+    cut_header(3, SYMBOL_FILL);
+    void'(queue_rectangle(40, 34, 4, 1, 122));
+    cut_header(5, SYMBOL_LE);
+    cut_header(7, SYMBOL_EU);
+    push_fill(3);
+    push_symbol(SYMBOL_SS);
+    for (int i = 0; i < 4; i++)
+      push_data(8'(i + 1));
+    push_symbol(SYMBOL_FILL, EVENT_LOCK_DROP, -1, 0);
+    push_fill(12);
+    update = rectangle(48, 34, 8, 2, 123);
+    update.start_with_reset = 1'b1;
+    void'(queue_update(update));
+    wait_writes_done();
+    wait_ns(4000.0);
+    check_counters("control symbols in headers and lines");
+
     // descrambling off
     ring_write(REG_LINK_CTRL, 16'h0000);
     link_go();
@@ -2350,6 +2891,138 @@ class tcon_bench extends tcon_reference;
     check_status("refresh", 0, 0);
     check_counters("refresh");
     check_irq("refresh");
+    meeting_sweeps();
+  endtask
+
+  // model after a plain COUNT_CLEAR
+  function void model_count_clear();
+    model_update_count = 0;
+    model_update_extra = 0;
+    model_ecc_corrected = 0;
+    model_header_errors = 0;
+    model_framing_errors = 0;
+    model_framing_extra = 0;
+    model_lost_min = 0;
+    model_lost_max = 0;
+    model_clipped = 0;
+    model_clipped_extra = 0;
+    frame_starts = 0;
+    frame_start_times.delete();
+  endfunction
+
+  // a ring write whose last data bit is sampled at a given RCLK edge
+  task ring_write_at(input int edge_index, input bit [7:0] address, input bit [15:0] data);
+    int id;
+    if (ring_edges > edge_index - 29)
+      fail("bench: ring write scheduled too late");
+    while (ring_edges < edge_index - 29)
+      @(rclk_edge);
+    id = ring_enqueue(1'b1, address, data);
+    ring_wait(id);
+    ring_written(id);
+    if (ring_frames[id].write_ns != ring_edge_ns_at(edge_index))
+      fail("bench: ring write not sampled at the intended edge");
+  endtask
+
+  function realtime ring_edge_ns_at(input int edge_index);
+    return ring_edge_ns + (edge_index - ring_edges) * RCLK_PERIOD;
+  endfunction
+
+  function int ring_edge_after(input realtime when);
+    return ring_edges + $rtoi($ceil((when - ring_edge_ns) / RCLK_PERIOD));
+  endfunction
+
+  // ring writes meeting an event of the same bit. The edge at which FRAME_START reaches IRQ_STATUS
+  // repeats every third trial, so each trial aims at the edge seen three trials before. An event
+  // at edge E shows first in the IRQ sample before edge E + 2.
+  task meeting_sweeps();
+    timing_t fast;
+    realtime frame_ns;
+    int event_edge;
+    int event_delay[$];
+    int write_edge;
+    int first_high;
+    int met;
+    int outcome[2];
+    bit [15:0] data;
+    realtime value_ns;
+
+    fast = make_timing(16, 16, 2, 1, 4);
+    write_timing(fast);
+    wait_frames(2);
+    ring_write(REG_IRQ_ENABLE, 16'h0002);
+    irq_hold = 1'b1;
+    irq_recording = 1'b1;
+    met = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      wait_frames(1);
+      clear_irq();
+      frame_ns = frame_start_times[$] + cycles(8.0 * line_length(fast) * fast.longest);
+      write_edge = -1;
+      if (trial >= 3) begin
+        write_edge = ring_edge_after(frame_ns) + event_delay[trial - 3];
+        ring_write_at(write_edge, REG_IRQ_STATUS, 16'h0002);
+      end
+      while (frame_start_times[$] < frame_ns - 1.0)
+        #(RCLK_PERIOD);
+      if (frame_start_times[$] - frame_ns > 1.0)
+        fail("bench: frame did not start at the longest interval");
+      wait_rclk(16);
+      first_high = -1;
+      for (int edge_index = ring_edge_after(frame_ns - 500.0); edge_index <= ring_edges && first_high < 0; edge_index++)
+        if (irq_sample.exists(edge_index) && irq_sample[edge_index] === 1'b1)
+          first_high = edge_index;
+      if (first_high < 0) begin
+        fail($sformatf("FRAME_START of a frame at %0.0f ns never reached IRQ", frame_ns));
+        event_delay.push_back(0);
+        continue;
+      end
+      event_edge = first_high - 2;
+      if (write_edge >= 0 && first_high < write_edge + 2) begin
+        if (irq_sample[write_edge + 2] !== 1'b0)
+          fail("IRQ_STATUS.FRAME_START set before a clearing write stayed set");
+      end else if (write_edge >= 0 && first_high == write_edge + 2) begin
+        met++;
+        event_edge = write_edge;
+        if (irq_sample[ring_edges] !== 1'b1)
+          fail("IRQ_STATUS.FRAME_START cleared after a write met its event");
+      end
+      event_delay.push_back(event_edge - ring_edge_after(frame_ns));
+      irq_sample.delete();
+    end
+    if (met < 4)
+      fail($sformatf("only %0d of 9 clearing writes of IRQ_STATUS met a FRAME_START event", met));
+    note($sformatf("%0d clearing writes of IRQ_STATUS met a FRAME_START event", met));
+    irq_recording = 1'b0;
+
+    // COUNT_CLEAR against the FRAME_COUNT increment, both outcomes seen
+    outcome = '{0, 0};
+    for (int trial = 0; trial < 10; trial++) begin
+      wait_frames(1);
+      frame_ns = frame_start_times[$] + cycles(8.0 * line_length(fast) * fast.longest);
+      ring_write_at(ring_edge_after(frame_ns) + trial - 5, REG_CTRL, 16'h0008);
+      wait_rclk(20);
+      ring_read(REG_FRAME_COUNT, data, value_ns);
+      if (frame_start_times[$] < frame_ns - 1.0 || value_ns > frame_ns + cycles(8.0 * line_length(fast) * fast.longest))
+        fail("bench: FRAME_COUNT not read in the frame after the clear");
+      if (data > 1)
+        fail($sformatf("FRAME_COUNT reads %0d after a COUNT_CLEAR at a frame start", data));
+      else
+        outcome[data]++;
+    end
+    if (outcome[0] == 0 || outcome[1] == 0)
+      fail($sformatf("COUNT_CLEAR sweep did not straddle the frame start (%0d, %0d)", outcome[0], outcome[1]));
+
+    // model resynchronized
+    wait_frames(1);
+    ring_write(REG_CTRL, 16'h0008);
+    model_count_clear();
+    clear_irq();
+    ring_write(REG_IRQ_ENABLE, 16'h001F);
+    irq_hold = 1'b0;
+    wait_ns(RING_SETTLE_NS);
+    check_counters("after the meeting sweeps");
+    check_irq("after the meeting sweeps");
   endtask
 
   // 11: early transport, scanout trailing the writes, and the cases of the frame memory protocol
@@ -2447,6 +3120,23 @@ class tcon_bench extends tcon_reference;
     wait_active_shown();
     wait_active_shown();
 
+    // a trailed update below the shown lines keeps its mark, so its completion starts no frame,
+    // although it is paced slower than scanout; its request comes just after a line boundary in
+    // the stretched blank
+    wait_line(timing.v_active + timing.v_blank_min);
+    update = rectangle(0, 32, 320, 16, 137);
+    update.lead = 1'b1;
+    update.et_margin = 1;
+    update.fill_period = 8;
+    update.fill_count = 20;
+    id = queue_update(update);
+    align_request($realtime + cycles(8.0 * line_length(timing)) + 300.0);
+    wait_writes_done();
+    wait_frames(2);
+    if (frame_start_times[$] - frame_start_times[frame_start_times.size() - 2] <
+        cycles(8.0 * line_length(timing) * timing.longest) - 1.0)
+      fail("the completion of a trailed update started a frame");
+
     // MC5: a margin of 0 acts as 1, and a source paced at the scanout word rate stays ahead
     wide = make_timing(320, 16, 4, 2, 12);
     write_timing(wide);
@@ -2468,12 +3158,36 @@ class tcon_bench extends tcon_reference;
     et_target_armed = 1'b0;
     clear_target();
     wait_writes_done();
+
     link_auto_sleep = 1'b1;
     wait_frames(1);
     check_all_status("early transport");
   endtask
 
+  // FILL ahead of the queued update, so that the word that sets its early-transport request is
+  // captured just after a given time; LCLK must be running
+  function void align_request(input realtime target);
+    int index;
+    realtime capture;
+    index = -1;
+    foreach (link_stream[i])
+      if (link_stream[i].early_request && index < 0)
+        index = i;
+    if (index < 0) begin
+      fail("bench: no early-transport request in the link stream");
+      return;
+    end
+    capture = link_edge_ns + (index / 3 + 2) * LCLK_PERIOD;
+    for (int i = 0; i < 3 * $rtoi($ceil((target - capture) / LCLK_PERIOD)); i++)
+      link_stream.push_front(idle_symbol());
+  endfunction
+
   // 12: chip reset in the middle of traffic, each domain served from its first cycle after release
+  int ring_edges_released;
+  int link_edges_released;
+  int hsync_pulses;
+  int pclk_toggles;
+
   task run_chip_reset();
     timing_t timing;
     update_t update;
@@ -2542,19 +3256,32 @@ class tcon_bench extends tcon_reference;
     #(37.7);
     chip_reset(310.0);
 
-    // first frame and first symbol after the release, queued so that they are driven at the edge
-    // before the one that samples them
+    // first served ring frame and update after RST_N
+    ring_edges_released = ring_edges;
+    link_edges_released = link_edges;
     fork
       begin
-        repeat (FIRST_SERVED_EDGE - 2) @(rclk_edge);
+        while (ring_edges < ring_edges_released + RING_FIRST_EDGE - 2)
+          @(rclk_edge);
         frame = ring_enqueue(1'b0, REG_V_ACTIVE, 16'h0000, 1);
+        while (ring_edges < ring_edges_released + RING_FIRST_EDGE - 1)
+          @(rclk_edge);
+        if (ring_frames[frame].start_ns != ring_edge_ns + RCLK_PERIOD ||
+            ring_edges - ring_edges_released != RING_FIRST_EDGE - 1)
+          fail("bench: first ring frame not sampled at the intended RCLK edge");
       end
       begin
-        repeat (FIRST_SERVED_EDGE - 2) @(link_cycle);
-        scrambler_restart = 1'b1;
+        while (link_edges < link_edges_released + LINK_FIRST_EDGE - 2)
+          @(link_cycle);
         update = default_update();
         update.pattern = 143;
+        update.start_with_reset = 1'b1;
         id = send_update(update);
+        while (link_edges < link_edges_released + LINK_FIRST_EDGE - 1)
+          @(link_cycle);
+        if (in_flight[0].symbol != SYMBOL_SR || in_flight[1].symbol != SYMBOL_SS ||
+            link_edges - link_edges_released != LINK_FIRST_EDGE - 1)
+          fail("bench: first update not captured at the intended LCLK edge");
       end
     join
     ring_wait(frame);
@@ -2568,6 +3295,38 @@ class tcon_bench extends tcon_reference;
     wait_writes_done();
     wait_active_shown();
     check_all_status("after RST_N");
+
+    // TEST_MODE: CORE_RESET has no effect, then RST_N restores operation
+    core_reset_hold(16'h0003);
+    if (!pclk_held || {pins.PIX, pins.DE, pins.HSYNC, pins.VSYNC} !== '0)
+      fail("core not held by CORE_RESET before TEST_MODE");
+    test_mode_active = 1'b1;
+    set_test_pin(1'b1);
+    hsync_pulses = 0;
+    pclk_toggles = 0;
+    wait_ns(1.5 * 400.0 * 8.0 * clk_period);
+    if (hsync_pulses < 1)
+      fail("no HSYNC pulse in 1.5 lines under TEST_MODE with CORE_RESET set");
+    if (pclk_toggles < 2)
+      fail($sformatf("%0d PCLK edges in 1.5 lines under TEST_MODE with CORE_RESET set", pclk_toggles));
+    ring_echo_checks = 0;
+    wait_rclk(40);
+    if (ring_echo_errors != 0 || ring_echo_checks < 30)
+      fail($sformatf("RING_OUT did not follow RING_IN on CLK under TEST_MODE in %0d of %0d RCLK periods",
+                     ring_echo_errors, ring_echo_checks));
+    ring_echo_checks = -1;
+    chip_reset();
+    wait_rclk(RING_FIRST_EDGE);
+    expect_register(REG_CTRL, 16'h0000, "CTRL after TEST_MODE and RST_N");
+    expect_register(REG_CHIP_ID, 16'h7C01, "CHIP_ID after TEST_MODE and RST_N");
+    write_timing(timing, 1'b0);
+    ring_write(REG_IRQ_ENABLE, 16'h001F);
+    update = rectangle(0, 0, 320, 24, 144);
+    update.start_with_reset = 1'b1;
+    void'(queue_update(update));
+    wait_writes_done();
+    wait_ns(RING_SETTLE_NS);
+    check_all_status("after TEST_MODE");
   endtask
 
   // watchdog and run selection
@@ -2575,6 +3334,7 @@ class tcon_bench extends tcon_reference;
   // simulated time allowed for each run, in microseconds
   function real watchdog_limit(input string name);
     case (name)
+      "mbist": return 16000.0;
       "workload": return 14000.0;
       "refresh", "link_errors", "early_transport": return 12000.0;
       "core_reset", "clipping", "chip_reset": return 10000.0;
@@ -2662,15 +3422,24 @@ module tcon_tb;
     join_none
   end
 
-  // clocks, LCLK only while the link is awake
+  // clocks; LCLK only while the link is awake, CLK stopped on request
   initial begin
     #0.001;
     forever begin
-      #(clk_low) pins.CLK = 1'b1;
+      #(clk_low);
+      while (bench.clk_hold)
+        #1.0;
+      pins.CLK = 1'b1;
+      bench.clk_rises++;
+      bench.clk_rise_ns = $realtime;
       #(clk_high) pins.CLK = 1'b0;
     end
   end
 
+  // the bench acts at each rising edge before the design, and drives inputs and samples outputs
+  // at the falling edge, which adds no time step. RST_N and TEST_MODE are driven here because a
+  // class write through the interface does not reach logic that depends on them alone in every
+  // simulator build.
   initial begin
     #3.3;
     forever begin
@@ -2678,8 +3447,12 @@ module tcon_tb;
       while (!bench.lclk_running)
         #(100.0);
       pins.LCLK = 1'b1;
+      bench.link_edge();
+      bench.link_drive();
       #5.556;
       pins.LCLK = 1'b0;
+      pins.LINK_SYM = bench.link_symbols;
+      pins.LINK_LOCK = bench.link_lock_out;
       #5.555;
     end
   end
@@ -2688,29 +3461,28 @@ module tcon_tb;
     #7.0;
     forever begin
       pins.RCLK = 1'b1;
+      bench.ring_edge();
+      bench.ring_drive();
       #50.0;
       pins.RCLK = 1'b0;
+      bench.ring_out_sampled = pins.RING_OUT;
+      bench.irq_sampled = pins.IRQ;
+      pins.RING_IN = bench.ring_bit_out;
+      pins.RST_N = pins.reset_level;
+      pins.TEST_MODE = pins.test_level;
       #50.0;
     end
   end
 
-  // bench processes, one per pin event
-  always @(posedge pins.LCLK) begin
-    bench.link_edge();
-    bench.link_drive();
-    pins.LINK_SYM <= bench.link_symbols;
-    pins.LINK_LOCK <= bench.link_lock_out;
-  end
-
-  always @(posedge pins.RCLK) begin
-    bench.ring_edge();
-    bench.ring_drive();
-    pins.RING_IN <= bench.ring_bit_out;
-  end
-
   always @(pins.PCLK)
-    if (bench != null)
+    if (bench != null) begin
       bench.pclk_edge();
+      bench.pclk_toggles++;
+    end
+
+  always @(posedge pins.HSYNC)
+    if (bench != null)
+      bench.hsync_pulses++;
 
   always @(pins.PIX or pins.DE or pins.HSYNC or pins.VSYNC)
     if (bench != null)
