@@ -1,5 +1,6 @@
 SIGNOFF_CONFIG := signoff/lemongrass_tcon.toml
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_JOBS ?= 8
 
 .PHONY: all ci bench model early signoff clean
 
@@ -11,7 +12,7 @@ all: place
 
 # sign-off checks that need only the sources
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 # protocol models, outside CI
 model:
