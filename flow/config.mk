@@ -11,7 +11,8 @@ export FLOW_DIR REPO_DIR
 # sources
 export VERILOG_FILES ?= $(sort $(wildcard $(REPO_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(REPO_DIR)/constraints/func.sdc
+export SDC_FILE = $(REPO_DIR)/constraints/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
 export CONSTRAINTS_DIR = $(REPO_DIR)/constraints
 export ABC_CLOCK_PERIOD_IN_PS = 11765
 
@@ -55,6 +56,8 @@ export MACRO_HALO_UM = 20
 export MACRO_PLACE_HALO = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/macro_halo.tcl
 export WEST_STRIP_UM = 480
+# fence depth in front of each macro's pin edge
+export BAND_REGION_UM = 70
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
@@ -64,10 +67,27 @@ export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/gpl_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/check_resize.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_clear.tcl
+# the fences are gone by detailed placement, and the improver moved fenced cells out of their strips (DPL-0008),
+# so legalization alone is kept
+export ENABLE_DPO = 0
+export HOLD_SLACK_MARGIN = 0.1
 
 # clock tree
 # the cells' fanout limit of 8 holds on clock nets too
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/place_clear.tcl
+# timing is repaired after the tree; the repair at global route legalized the whole design for each hold buffer
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

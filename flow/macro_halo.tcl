@@ -15,3 +15,5 @@ foreach inst [$block getInsts] {
 
 source $::env(FLOW_DIR)/checks.tcl
 check_macros
+
+source $::env(FLOW_DIR)/regions.tcl

@@ -5,7 +5,8 @@ patience = 4
 [files]
 synth = "build/flow/results/ihp-sg13g2/lemongrass_tcon/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/lemongrass_tcon/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/lemongrass_tcon/base/6_final.gds"
+# the flow's GDS with the seal ring and fill added by make gds
+gds = "build/flow/results/ihp-sg13g2/lemongrass_tcon/base/lemongrass_tcon.gds"
 
 # pad cells take their timing from the I/O library of the same corner
 [[corner]]
