@@ -479,9 +479,11 @@ Measured at the pins, from the ring write of ``BIST_CTRL.START`` to ``IRQ``, the
 Size
 ----
 
-The planned size is about 31,000 cells.
+The planned size is about 31,000 cells after scan, clock tree and repair.
 The first synthesis gave 18,991 logic cells (buffers and ties excluded) with five engines, and each further engine adds about 110 cells, so ten engines come nearest to the planned size.
-The standard cells are therefore smaller than the plan's estimate, and the die stays sized by utilization.
+With ten engines and the link side re-pipelined, synthesis gives 20,272 logic cells (run 3).
+The clock tree, timing repair and hold buffers bring the routed design to about 31,400 cells besides fill and antenna diodes (run 2), close to the plan.
+The standard-cell area, 0.64 mm2 after routing, is smaller than the plan's estimate of 0.85 mm2, and the die stays sized by utilization.
 
 Refresh timing
 ==============

@@ -28,3 +28,23 @@ WNS and TNS are setup slack at the slow corner in func mode, hold is at the fast
      - not run
      - 481,166
      - r01_first_place.rst
+   * - 2
+     - 876dcc7 (flow), RTL of 16:12
+     - sign-off run on the routed GDS
+     - -2.06 (sign-off)
+     - -91.2
+     - -1.18 (slow), -0.71 (fast)
+     - 0
+     - 0 router violations; deck not finished
+     - about 640,000
+     - r02_first_route.rst
+   * - 3
+     - f04e5e4 (RTL), 876dcc7 (flow)
+     - clock tree and repair
+     - -0.009
+     - -0.009
+     - -0.977 (fast)
+     - 0
+     - not run
+     - not recorded
+     - r03_current_rtl.rst
