@@ -680,24 +680,28 @@ Between them the runs must cover the following.
      - Checked
    * - Sustained whole-frame update, figures, frame contents, east output phase at the pins
      - workload run
-   * - One- and two-pixel columns over a full band at the full link rate with minimum framing, and a source that breaks the framing
-     - narrow-column run, frame contents and ``LOST_WORDS``
+   * - One- and two-pixel columns over a full band at the full link rate with minimum framing
+     - narrow_columns run, frame contents and ``LOST_WORDS``
+   * - FIFO overflow, made by stopping CLK for 4 us during a whole-frame burst, since a conforming link cannot overflow the FIFO
+     - core_reset run, ``LOST_WORDS`` and the frame-valid state
    * - Rectangles that cross the right and bottom edges
-     - clipping run, ``CLIPPED`` and frame contents
+     - clipping run, ``CLIPPED`` and frame contents, with overlapping rectangles
    * - Corrected and uncorrectable headers, every framing error, STATUS entries before the link sleeps
-     - link-error run
+     - link_errors run
    * - LCLK stopped 32 cycles after an update, then all status registers read over the ring
-     - link-sleep run
+     - link_sleep run
    * - Frame start on completion, at the longest interval, on the same line boundary, and a completion during an active frame
      - refresh run
    * - Early transport and its completion rule
-     - early-transport run
+     - early_transport run, with the model cases MC1, MC2, MC3 and MC5
    * - Each reset alone in mid-traffic, with an access in the first cycle after it ends
-     - core-reset, link-reset and ring-reset runs
+     - core_reset, link_reset and ring_reset runs
+   * - ``RST_N`` in mid-traffic, register reset values, the service edges after release, and TEST_MODE with the soft resets
+     - chip_reset run
    * - MBIST during scanout and an update burst, a planted macro fault, the frame after MBIST
-     - mbist run, with an assertion in each macro wrapper that no access meets an ``A_BIST_EN`` change
+     - mbist run, with an assertion in the bench's macro model that no access meets an ``A_BIST_EN`` change, and MBIST started at eight offsets against the scanout reads (model case MC4)
 
-The run list is kept with the testbench (see tests).
+Every run also checks the east outputs at every PCLK edge against the reference model, the ring echo on every RCLK cycle, and that the east outputs change only on the second CLK edge after the edge that raises PCLK, which is the assertion behind the output multicycle.
 
 Sign-off runs the testbench on RTL and on the netlists, with coverage and mutants.
 Scripts of the project add a scan shift simulation through all six chains on the final netlist with patterns that load ones and zeros into every flop, a four-state simulation in which no control output is unknown after reset, the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, chains, routing layers), the rule that no BIST cell stands at a macro's functional pins, the current in the supply pads and straps, and the IR drop in the MBIST workload.
