@@ -27,7 +27,10 @@ proc cell_kind {inst} {
   set name [$master getName]
   if {![dict exists $kinds $name]} {
     set cell [get_lib_cells -quiet $name]
-    if {$cell eq ""} {
+    if {[$master getType] eq "CORE_ANTENNACELL"} {
+      # an antenna diode only loads the net
+      set kind diode
+    } elseif {$cell eq ""} {
       set kind other
     } elseif {[get_property [lindex $cell 0] is_buffer]} {
       set kind buffer
@@ -153,6 +156,9 @@ proc trace_output {pin} {
       if {![$iterm isInputSignal]} continue
       set load [$iterm getInst]
       switch [cell_kind $load] {
+        diode {
+          continue
+        }
         buffer -
         inverter {
           set output NULL

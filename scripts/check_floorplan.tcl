@@ -45,21 +45,28 @@ if {$lowest ni $signal_layers || $highest ni $signal_layers} {
 } else {
   pass "signal layers $lowest to $highest"
 }
-set wrong_signal 0
+# routed wires, read with the wire decoder, since dbWire has no shape list in Tcl
+set wrong_signal {}
+set wire_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [[$shape getTechLayer] getName]
-    if {[$shape isVia]} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op ni $wire_ops} continue
+    set layer [[$decoder getLayer] getName]
     if {$layer ni $signal_layers} {
-      incr wrong_signal
+      lappend wrong_signal "[$net getName] on $layer"
+      break
     }
   }
 }
-if {$wrong_signal} {
-  fail "$wrong_signal signal wire shapes above Metal5"
+if {[llength $wrong_signal]} {
+  fail "[llength $wrong_signal] signal nets are routed above Metal5, first [lindex $wrong_signal 0]"
+} else {
+  pass "routed signal wires on [join $signal_layers {, }]"
 }
 set grid_used {}
 set wrong_grid {}
