@@ -40,11 +40,11 @@ WNS and TNS are setup slack at the slow corner in func mode, hold is at the fast
      - r02_first_route.rst
    * - 3
      - f04e5e4 (RTL), 876dcc7 (flow)
-     - clock tree and repair
-     - -0.009
-     - -0.009
-     - -0.977 (fast)
+     - sign-off run on the routed database, without drc and lvs
+     - -0.989 (sign-off); -0.009 after the tree, placement parasitics
+     - -3.687 (sign-off)
+     - -0.800 (slow), -0.386 (fast)
      - 0
-     - not run
-     - not recorded
+     - 0 router violations; deck not run
+     - 635,090
      - r03_current_rtl.rst

@@ -8,7 +8,7 @@ The core runs at 85 MHz, ten March C- engines test the memories, every flop is o
 <img src="runs/images/r02_placed.png" width="320" alt="Placed layout, run 2">
 
 The design is **not signed off**.
-The last whole sign-off run (run 2) was made on a layout older than the current RTL, and its open items stand in `signoff/pending`.
+The last sign-off run (run 3) was made on the current RTL without the DRC and LVS decks, and its open items stand in `signoff/pending` with their figures.
 The RTL is not frozen yet.
 
 ## Targets and results
@@ -21,16 +21,20 @@ The RTL is not frozen yet.
 | Burst rate | at most 2.6 cycles per word | 2.542 | bench workload, f04e5e4 |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, 99.3% lines, 99.0% branches, mutants pass | sign-off checks, f04e5e4 |
 | Placed setup slack, func and mbist, slow corner | no worse than -0.59 ns | -0.009 ns after the clock tree and repair, placement parasitics; -5.06 ns before repair | run 3, f04e5e4 |
-| Routed setup slack at sign-off | no negative slack | -2.06 ns | run 2 |
-| Hold at sign-off | no negative slack | -1.18 ns (func, slow), -3.30 ns (shift) | run 2 |
-| Utilization | 52% | 51.4% placed, 52.5% routed | run 2 |
+| Routed setup slack at sign-off | no negative slack | -0.989 ns on 20 endpoints | run 3, f04e5e4 |
+| Hold at sign-off | no negative slack | -0.800 ns (func, slow), -3.469 ns removal (shift) | run 3, f04e5e4 |
+| Utilization | 52% | 51.4% placed, 52.5% routed | runs 2 and 3 |
 | Die | near square | 3930 x 3930 um | run 2 |
 | Cells | about 31,000 | 20,272 logic cells at synthesis; about 31,400 routed besides fill and antenna diodes | runs 3 and 2 |
+| Equivalence, RTL match, crossings, structure | pass | pass | run 3, f04e5e4 |
+| Gate-level bench | all runs on both netlists | synthesized netlist passes; final netlist stops on a zero-delay loop | run 3, f04e5e4 |
 | Global route overflow, routing violations | none | 0, 0 | run 2 |
 | LVS | clean | 24 of 24 items pass | run 2 |
 | DRC with fill | clean | not judged: metal fill not finished | run 2 |
-| Static IR drop | within 3% per rail | not measured | run 2 |
-| Scan chains | six, within 5% | 830 to 831 flops, 12 lockup latches | run 3 |
+| Static IR drop | within 3% per rail | not measured | runs 2 and 3 |
+| Scan chains | six, within 5% | 834 to 835 flops, 12 lockup latches; shift simulation passes on the final netlist | run 3, f04e5e4 |
+| Four-state run after reset | no unknown control output | pass on the final netlist | run 3, f04e5e4 |
+| BIST-cell rule | no BIST cell at a macro's functional pins | pass for all ten macros | run 3, f04e5e4 |
 
 Flat timing is the level's own timing, because the chip is one flat level.
 
