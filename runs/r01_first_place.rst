@@ -48,4 +48,7 @@ The link parser and packer are pipelined further in the RTL, within the five LCL
 The flow gets region guides for the west and east strips and for each band's registers and BIST engine in its channel.
 The cell count, well below the planned 31,000, led to ten BIST engines (see the plan, Size).
 
+The flow's own stops were each seen to fail once on a bad input made for the purpose: a copy of func.sdc with a port name that matches nothing stopped placement (``get_ports RING_INPUT matches nothing``), and so did a misspelt name inside a port list; removing the output delays of ``RING_OUT`` and ``IRQ`` stopped it on ``unconstrained endpoint: IRQ, RING_OUT``; a grid script without the ``VDDARRAY!`` connection stopped the grid stage with ``10 supply pins are unconnected``; a negative west strip stopped macro placement, and a macro moved onto another in a scratch session failed the project's own macro check.
+The floorplan check failed on a copy of the configuration that lets signals reach TopMetal1, which ``make check-floorplan-bad`` repeats.
+
 Not checked in this run: clock tree, routing, IR drop, scan stitching.
