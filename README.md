@@ -20,7 +20,7 @@ The RTL is not frozen yet.
 | MBIST, ten macros | within 42,000 cycles | 20,486 | bench mbist, f04e5e4 |
 | Burst rate | at most 2.6 cycles per word | 2.542 | bench workload, f04e5e4 |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, 99.3% lines, 99.0% branches, mutants pass | sign-off checks, f04e5e4 |
-| Placed setup slack, func and mbist, slow corner | no worse than -0.59 ns | -0.009 ns after the clock tree and repair, placement parasitics; -5.06 ns before repair | run 3, f04e5e4 |
+| Placed setup slack, func and mbist, slow corner | no worse than -0.59 ns | -0.009 ns after the clock tree and repair, placement parasitics; -5.03 ns before the first timing repair | run 3, f04e5e4 |
 | Routed setup slack at sign-off | no negative slack | -0.989 ns on 20 endpoints | run 3, f04e5e4 |
 | Hold at sign-off | no negative slack | -0.800 ns (func, slow), -3.469 ns removal (shift) | run 3, f04e5e4 |
 | Utilization | 52% | 51.4% placed, 52.5% routed | runs 2 and 3 |
@@ -29,7 +29,7 @@ The RTL is not frozen yet.
 | Equivalence, RTL match, crossings, structure | pass | pass | run 3, f04e5e4 |
 | Gate-level bench | all runs on both netlists | synthesized netlist passes; final netlist stops on a zero-delay loop | run 3, f04e5e4 |
 | Global route overflow, routing violations | none | 0, 0 | run 2 |
-| LVS | clean | 24 of 24 items pass | run 2 |
+| LVS | clean | 24 of 24 items pass, on the layout of the older RTL | run 2 |
 | DRC with fill | clean | not judged: metal fill not finished | run 2 |
 | Static IR drop | within 3% per rail | not measured | runs 2 and 3 |
 | Scan chains | six, within 5% | 834 to 835 flops, 12 lockup latches; shift simulation passes on the final netlist | run 3, f04e5e4 |
