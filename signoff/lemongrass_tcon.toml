@@ -118,3 +118,9 @@ scheme = "qualified"
 from = ["u_core.u_reg_ring.u_status_sync.snapshot", "u_core.u_reg_ring.u_status_sync.snapshot_events"]
 to = ["u_core.u_reg_ring.u_status_sync.status_copy", "u_core.u_reg_ring.u_status_sync.events_arrived"]
 reason = "the status snapshot and its events change only with a new request toggle and stay until its acknowledge has crossed back, and the RCLK side takes them only in the cycle when the synchronized request differs from the acknowledge"
+
+# the output pads drive the board's 10 pF, above the pad Liberty's max_capacitance of about 2.6 pF,
+# while the pads' delay tables reach 10 to 30 pF; each pad pin is held to its tables' range instead
+[[timing.macro_pin]]
+name = ["u_pad_pclk/pad", "g_pad_pix[*].u_pad/pad", "u_pad_de/pad", "u_pad_hsync/pad", "u_pad_vsync/pad", "u_pad_ring_out/pad", "u_pad_irq/pad"]
+reason = "output pad pins at the board load of 10 pF, within the range of the I/O cells' delay tables but above their max_capacitance attribute"
