@@ -2073,6 +2073,7 @@ class tcon_bench extends tcon_reference;
     ring_write(REG_BIST_CTRL, 16'h0001);
     bist_wait(duration);
     $display("FIGURE mbist_cycles %0d", duration);
+    note($sformatf("the engines ran from %0.1f ns to %0.1f ns", tb_pkg::bist_first_rise_ns, tb_pkg::bist_last_fall_ns));
     if (duration > MBIST_CYCLES_MAX)
       fail($sformatf("MBIST took %0d cycles, more than ten engines need", duration));
     note({"mbist_cycles counts from the first A_BIST_EN rise to the last fall, ",
@@ -3388,23 +3389,43 @@ module tcon_tb;
   real clk_high = 5.882;
   real clk_low = 5.883;
 
+  // the east and ring outputs reach the interface 1 ps late, so that no netlist block that reads TEST_MODE
+  // also writes an interface member; Verilator counts every such write as an event of the bench's virtual
+  // interface, and the scan-out muxes on PIX then never settle. PCLK stays on time, so that its edges are
+  // seen ahead of the outputs that change with them.
+  wire pclk_pin;
+  wire [15:0] pix_pins;
+  wire de_pin;
+  wire hsync_pin;
+  wire vsync_pin;
+  wire ring_out_pin;
+  wire irq_pin;
+
+  assign pins.PCLK = pclk_pin;
+  assign #1ps pins.PIX = pix_pins;
+  assign #1ps pins.DE = de_pin;
+  assign #1ps pins.HSYNC = hsync_pin;
+  assign #1ps pins.VSYNC = vsync_pin;
+  assign #1ps pins.RING_OUT = ring_out_pin;
+  assign #1ps pins.IRQ = irq_pin;
+
   lemongrass_tcon dut (
     .LCLK(pins.LCLK),
     .LINK_SYM(pins.LINK_SYM),
     .LINK_LOCK(pins.LINK_LOCK),
-    .PCLK(pins.PCLK),
-    .PIX(pins.PIX),
-    .DE(pins.DE),
-    .HSYNC(pins.HSYNC),
-    .VSYNC(pins.VSYNC),
+    .PCLK(pclk_pin),
+    .PIX(pix_pins),
+    .DE(de_pin),
+    .HSYNC(hsync_pin),
+    .VSYNC(vsync_pin),
     .CLK(pins.CLK),
     .RST_N(pins.RST_N),
     .TEST_MODE(pins.TEST_MODE),
     .SCAN_EN(pins.SCAN_EN),
     .RCLK(pins.RCLK),
     .RING_IN(pins.RING_IN),
-    .RING_OUT(pins.RING_OUT),
-    .IRQ(pins.IRQ)
+    .RING_OUT(ring_out_pin),
+    .IRQ(irq_pin)
   );
 
   initial begin
