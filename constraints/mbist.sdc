@@ -32,9 +32,8 @@ set_case_analysis 0 [get_ports TEST_MODE]
 # the timer keeps both inputs of a clock mux live under case analysis, so the core clock input is cut by hand
 set_disable_timing -from A1 -to X [get_cells -filter "ref_name =~ sg13g2_mux2_*" *u_cell]
 
-# scan enable, left free so that the flow also repairs the shift paths
-set_input_delay -clock CLK -max 3.5 [get_ports SCAN_EN]
-set_input_delay -clock CLK -min 0.0 [get_ports SCAN_EN]
+# scan enable, held low on the board outside scan test
+set_case_analysis 0 [get_ports SCAN_EN]
 
 # reset
 # RST_N is asserted asynchronously and released through the synchronizers, so it gets a bound and no hold check

@@ -25,15 +25,16 @@ set_case_analysis 0 [get_ports {LCLK RCLK}]
 # SCAN_EN is left free so that capture paths are timed as well as shift paths
 # the former domains all run on CLK in test mode, and only here do the paths between them get a hold check
 set_input_delay -clock CLK -max 10.0 [get_ports SCAN_EN]
-set_input_delay -clock CLK -min 0.0 [get_ports SCAN_EN]
+set_input_delay -clock CLK -min 5.0 [get_ports SCAN_EN]
 
 # RST_N reaches every flop's reset through the synchronizer bypass, so the tester holds it to the shift clock
 # and it gets recovery and removal checks in place of the bound that func gives it
 set_input_delay -clock CLK -max 10.0 [get_ports RST_N]
-set_input_delay -clock CLK -min 0.0 [get_ports RST_N]
+set_input_delay -clock CLK -min 5.0 [get_ports RST_N]
 
 # tester
+# inputs change from 5 to 10 ns after the shift clock's rise at the pin, and outputs are strobed 10 ns before it
 set_input_delay -clock CLK -max 10.0 [get_ports {LINK_SYM[*] LINK_LOCK RING_IN}]
-set_input_delay -clock CLK -min 0.0 [get_ports {LINK_SYM[*] LINK_LOCK RING_IN}]
+set_input_delay -clock CLK -min 5.0 [get_ports {LINK_SYM[*] LINK_LOCK RING_IN}]
 set_output_delay -clock CLK -max 10.0 [get_ports {PCLK PIX[*] DE HSYNC VSYNC RING_OUT IRQ}]
 set_output_delay -clock CLK -min 0.0 [get_ports {PCLK PIX[*] DE HSYNC VSYNC RING_OUT IRQ}]

@@ -39,17 +39,11 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # ports that the locked limits leave to the implementation
-# SCAN_EN is static in func and mbist; a CLK-relative budget keeps it timed like the other inputs
-[[timing.port]]
-name = ["SCAN_EN"]
-modes = ["func", "mbist"]
-input_ns = [0.0, 3.5]
-
-# the tester drives every input and strobes every output 10 ns from the 50 ns shift clock's edge
+# the tester changes every input from 5 to 10 ns after the 50 ns shift clock's rise, and strobes every output 10 ns before it
 [[timing.port]]
 name = ["RST_N", "SCAN_EN", "LINK_SYM*", "LINK_LOCK", "RING_IN"]
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 
 [[timing.port]]
 name = ["PCLK", "PIX*", "DE", "HSYNC", "VSYNC", "RING_OUT", "IRQ"]
