@@ -4,7 +4,7 @@ source $::env(CONSTRAINTS_DIR)/func.sdc
 unset_case_analysis [get_pins */A_BIST_EN]
 
 # scan enable left free, so that shift and capture paths get repaired with the rest
-# its window is the tester's from the shift mode
+# at the functional period it arrives 3.5 ns after the clock, earlier than the tester's 5 ns in shift
 unset_case_analysis [get_ports SCAN_EN]
-set_input_delay -clock CLK -max 10.0 [get_ports SCAN_EN]
-set_input_delay -clock CLK -min 5.0 [get_ports SCAN_EN]
+set_input_delay -clock CLK -max 3.5 [get_ports SCAN_EN]
+set_input_delay -clock CLK -min 3.5 [get_ports SCAN_EN]

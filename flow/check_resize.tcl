@@ -1,3 +1,6 @@
+source $::env(FLOW_DIR)/repair_procs.tcl
+repair_design_all
+
 # buffers from repair_design join the supply nets before the check
 global_connect
 source $::env(FLOW_DIR)/checks.tcl

@@ -40,8 +40,9 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1
 export UTILIZATION_TARGET = 0.52
-# cell area grew 1.29 times from synthesis to placement (scan and buffering), and the tree and timing repair add about a tenth
-export AREA_GROWTH = 1.42
+# cell area grew 1.29 times from synthesis to placement (scan and buffering), and the tree, timing repair
+# and the repairs at global route add about a seventh
+export AREA_GROWTH = 1.48
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export CORE_RING_WIDTH = 5.0
 export CORE_RING_SPACING = 2.0
@@ -74,20 +75,26 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_clear.tcl
 # the fences are gone by detailed placement, and the improver moved fenced cells out of their strips (DPL-0008),
 # so legalization alone is kept
 export ENABLE_DPO = 0
-export HOLD_SLACK_MARGIN = 0.1
+# margins for the routed parasitics, which the placement estimates undercount
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.2
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # clock tree
 # the cells' fanout limit of 8 holds on clock nets too
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# at 100 um the register trees took 16 to 20 levels of buffers from the pads; 350 um cuts the trunks to a few
+export CTS_BUF_DISTANCE = 350
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/place_clear.tcl
-# timing is repaired after the tree; the repair at global route legalized the whole design for each hold buffer
-export SKIP_INCREMENTAL_REPAIR = 1
+# placement estimates miss the detours around the macro rows, so design and timing are repaired again
+# with global-route parasitics, ahead of antenna repair
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
