@@ -20,7 +20,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 11765
 SRAM = RM_IHPSG13_1P_2048x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
 export CORNERS = slow fast
-SRAM_LIB_DIR = $(REPO_DIR)/$(WORK_HOME)/platform
+export SRAM_LIB_DIR = $(REPO_DIR)/$(WORK_HOME)/platform
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                         $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
@@ -44,7 +44,7 @@ export UTILIZATION_TARGET = 0.52
 # and the repairs at global route add about a seventh
 export AREA_GROWTH = 1.48
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
-export CORE_RING_WIDTH = 5.0
+export CORE_RING_WIDTH = 10.0
 export CORE_RING_SPACING = 2.0
 export CORE_RING_OFFSET = 4.5
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl

@@ -174,3 +174,4 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 connect_by_abutment
 place_bondpad -bond $::env(IO_BONDPAD_NAME) [get_cells -filter "ref_name =~ sg13g2_IOPad*" *] -offset [list [expr {($pad_width - $bondpad_size) / 2}] [expr {-$bondpad_size}]]
 remove_io_rows
+source $::env(FLOW_DIR)/port_pins.tcl
