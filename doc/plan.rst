@@ -231,7 +231,8 @@ The BIST paths from the engines to the ``A_BIST_*`` pins and from the capture re
 In ``shift`` the case analysis holds TEST_MODE at 1, which fixes the clock muxes on CLK and bypasses the reset synchronizers, and holds the LCLK and RCLK pins at 0, because their mux inputs are then unused.
 Only CLK is defined, at 50 ns, and ``RST_N`` is timed against it like the other tester inputs.
 SCAN_EN is left free, so both the shift paths and the capture paths are timed, including the capture paths between flops that belong to different domains in functional operation.
-Every input that the tester drives and every output that it strobes carries a delay of 0 to 10 ns against CLK, the scan inputs ``LINK_SYM[5:0]`` and scan outputs ``PIX[5:0]`` among them.
+Every input that the tester drives changes 5 to 10 ns after the rising edge of CLK at the pin, and every output that it strobes must be valid 10 ns before the next one, the scan inputs ``LINK_SYM[5:0]`` and scan outputs ``PIX[5:0]`` among them.
+The 5 ns hold window covers the 3 to 4.5 ns of clock insertion that the slow corner gives the shift clock.
 The reason for leaving SCAN_EN free is given in Lemongrass-TCON design review, DR12.
 
 Resets
@@ -570,12 +571,20 @@ The scanout read address runs from the east strip into both channels.
 Macros and pins are placed by a script that finds them by name and computes their positions from the macro size, with halos that keep the channel mouths routable.
 The first placement trials decide the final channel heights.
 
+Each signal port is declared on the Metal5 shape of its pad cell's ``pad`` terminal.
+The bond pad above joins that terminal to TopMetal2 as part of the pad, so no signal is wired above Metal5.
+
 Power grid
 ==========
 
 The core ring runs on TopMetal1 and TopMetal2 between the pads and the core and is fed by the four VDD and four VSS pads.
-The core grid uses Metal5, TopMetal1 and TopMetal2 above the Metal1 rails of the standard cells.
+Each ring is 10 um wide, VDD outside and VSS inside.
+The core grid uses Metal5, TopMetal1 and TopMetal2 above the Metal1 rails of the standard cells, with straps of 3.2 um on TopMetal1 and 2.2 um on TopMetal2 at a pitch of 75.6 um.
 Metal5 straps cross each macro to reach its ``VDD``, ``VDDARRAY`` and ``VSS`` pins on Metal4.
+
+The grid generator joins the rings to the pad ring's supply rails beside the pads but not at the VDD pads, whose TopMetal2 obstruction covers the place for its vias, and its VSS stubs on the south and north sides stop short of the inner ring.
+So each VDD pad gets a TopMetal2 strap from its core-side ``vdd`` pin to the VDD ring, and the south and north VSS pads get a TopMetal1 strap from their ``vss`` rail under the VDD ring to the VSS ring.
+Each strap keeps 2 um from every shape of the other net on its layer.
 
 The strap pitch is sized for a static drop of 3% of 1.2 V, 36 mV, on each rail in two workloads.
 The update burst loads the west strip and the write bus, and the MBIST run loads the macros.
@@ -598,6 +607,26 @@ The link domain has a clock gate as well, and TEST_MODE drives the test enable o
 
 LCLK's tree stays in the west strip and RCLK's in the east strip.
 Each starts at a ``clock_mux`` that selects CLK under TEST_MODE, so that all scan flops shift on CLK.
+
+The tree builder places a buffer every 350 um along its trunks.
+At 100 um the register trees took 16 to 20 buffer levels from the pads and about 3.8 ns of insertion at the slow corner, which the input hold budgets could not absorb.
+The roots that the builder gives the small gated trees drive 16 buffers, so each such net is split into groups of eight after the tree is built.
+The repair round on the routed database adds a buffer among the registers of any tree net whose driver lies more than 500 um from them, because legalization can leave a leaf buffer far from its cluster.
+
+Implementation flow
+===================
+
+The flow is OpenROAD-flow-scripts with the project's scripts at each stage.
+Synthesis uses ABC's area script, the floorplan and pad ring are derived from the cell area and the pad list, and the macros are placed by query.
+Scan flops replace the plain ones before the power grid, and the chains are stitched after global placement.
+
+Timing is repaired after resizing, after the clock tree and again at global route, with margins for the routed parasitics (slew and capacitance 20%, setup 0.2 ns, hold 0.15 ns).
+The resizer leaves nets under case analysis alone, so TEST_MODE's case is lifted while it repairs and the test-mode net is buffered like any other.
+
+The last stage is a repair round on the routed database (``make eco``, the flow variant ``eco``).
+It reads the parasitics that sign-off extracts from the flow's layout, repairs slew, capacitance, setup and hold in the functional constraints, and hold again in the shift mode's constraints, in which all domains run on CLK.
+Only the cells it adds, resizes or moves are placed again, and only their nets are routed again.
+The resizer does not repair clock-gating checks, so the enables of the band clock gates are closed by the electrical repair of their drivers.
 
 Scan
 ====

@@ -40,9 +40,9 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1
 export UTILIZATION_TARGET = 0.52
-# cell area grew 1.29 times from synthesis to placement (scan and buffering), and the tree, timing repair
-# and the repairs at global route add about a seventh
-export AREA_GROWTH = 1.48
+# cell area grew 1.66 times from synthesis to the routed layout in run 4 (scan, buffering, tree, hold and
+# the repairs at global route), and the repair rounds on the routed database add a little more
+export AREA_GROWTH = 1.70
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export CORE_RING_WIDTH = 10.0
 export CORE_RING_SPACING = 2.0

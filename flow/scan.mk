@@ -1,6 +1,8 @@
 SCAN_BUILD ?= build/dft
 SCAN_RESULTS ?= build/flow/results/ihp-sg13g2/lemongrass_tcon/base
-SCAN_FINAL ?= $(SCAN_RESULTS)/6_final.odb
+SCAN_ECO := build/flow/results/ihp-sg13g2/lemongrass_tcon/eco/6_final.odb
+# the repaired layout once it exists, the flow's own before that
+SCAN_FINAL ?= $(or $(wildcard $(SCAN_ECO)),$(SCAN_RESULTS)/6_final.odb)
 SCAN_SYNTH ?= $(SCAN_RESULTS)/1_2_yosys.v
 # the chains are traced on the final database once it exists, and on the placed one before that
 SCAN_DB ?= $(if $(wildcard $(SCAN_FINAL)),$(SCAN_FINAL),$(SCAN_RESULTS)/3_place.odb)

@@ -1,7 +1,8 @@
 CHECKS_BUILD ?= build/ownchk
 CHECKS_RESULTS ?= build/flow/results/ihp-sg13g2/lemongrass_tcon/base
-# the final database once it exists, the placed one before that
-CHECKS_DB ?= $(if $(wildcard $(CHECKS_RESULTS)/6_final.odb),$(CHECKS_RESULTS)/6_final.odb,$(CHECKS_RESULTS)/3_place.odb)
+CHECKS_ECO := build/flow/results/ihp-sg13g2/lemongrass_tcon/eco
+# the repaired final database once it exists, then the flow's own, then the placed one
+CHECKS_DB ?= $(or $(wildcard $(CHECKS_ECO)/6_final.odb),$(wildcard $(CHECKS_RESULTS)/6_final.odb),$(CHECKS_RESULTS)/3_place.odb)
 CHECKS_OPENROAD := openroad -exit -no_splash -threads 1
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 STDCELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -49,7 +50,7 @@ bist-cell-check-bad:
 	test $$(grep -c '^FAIL .* A_' $(CHECKS_BUILD)/bist_cell_bad.log) -eq 2
 
 # supply current in the straps, vias and supply pads, from a sign-off out folder
-SUPPLY_DEF ?= $(CHECKS_RESULTS)/6_final.def
+SUPPLY_DEF ?= $(or $(wildcard $(CHECKS_ECO)/6_final.def),$(CHECKS_RESULTS)/6_final.def)
 SUPPLY_LEFS := --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
   --lef $(PLATFORM_LEF)/sg13g2_io.lef --lef $(PLATFORM_LEF)/bondpad_70x70.lef \
   --lef $(PLATFORM_LEF)/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef

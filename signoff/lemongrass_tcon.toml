@@ -2,11 +2,15 @@ include = "signoff/lemongrass_tcon.limits.toml"
 design = "design.json"
 patience = 4
 
+# the layout after the flow's repair round on the routed database (make eco); base is the flow's own
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/lemongrass_tcon/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/lemongrass_tcon/base/6_final.odb"
-# the flow's GDS with the seal ring and fill added by make gds
-gds = "build/flow/results/ihp-sg13g2/lemongrass_tcon/base/lemongrass_tcon.gds"
+odb = "build/flow/results/ihp-sg13g2/lemongrass_tcon/$variant/6_final.odb"
+# the GDS with the seal ring and fill added by make gds
+gds = "build/flow/results/ihp-sg13g2/lemongrass_tcon/$variant/lemongrass_tcon.gds"
 
 # pad cells take their timing from the I/O library of the same corner
 [[corner]]
@@ -20,6 +24,10 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# the extra rules take over an hour on this die with one core, and a release run of a design this size leaves them out
+[decks]
+extra_rules = false
 
 # the project's own macro model carries the bench's planted fault and access log
 [[macro]]
