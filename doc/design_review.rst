@@ -145,3 +145,53 @@ The change of ``BIST_ENGINES`` from 5 to 10 was reviewed by reading the requirem
      - minor
      - The plan states the limits it uses. The pad's ``vdd`` pin on TopMetal2 toward the core is 65 um wide, which at the LEF's 16 mA/um carries about 1 A, against about 28 mA per VDD pad in the first March element if the four pads share 110 mA. The plan also states how it reads the density of 0.4 given for Via1 to Via4. Taken per square micron of cut, as LEF defines it, that is 0.014 mA per Via4 cut, and 11 mA per macro rail would need about 760 cuts.
      - pad and strap current script of the project on the routed design
+
+Review of the implementation changes
+====================================
+
+The changes to the scan tester's timing, the signal ports, the power grid, the clock tree and the implementation flow were reviewed by reading the requirements and the changed plan and interface and working concrete cases through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR20
+     - TEST_MODE's case is lifted while the resizer repairs timing. Each ``clock_mux`` then passes CLK as well as LCLK or RCLK, and no clock groups are declared, so in the functional constraints the LCLK and RCLK roots also carry CLK. ``LINK_SYM`` arrives up to 4.4 ns after an LCLK edge and is checked against a CLK edge that follows it by 0.654 ns or less, a setup slack of about -4.5 ns on all 28 west inputs. ``RING_IN`` at 45 ns after RCLK meets a CLK edge 5.88 ns after an RCLK edge, about -39 ns. No repair can close these paths, and hold repair adds no delay where setup slack would get worse, so the real hold check of ``LINK_SYM`` (1.0 ns after LCLK) stays open at every repair, the routed round included.
+     - serious
+     - The flow already lifts TEST_MODE's case only around ``repair_design`` and reads the constraints again before every timing repair, in the flow and in the routed rounds. The plan now says so under Implementation flow.
+     - A report after each repair with the cases set, showing no CLK path into a register of the LCLK or RCLK root and the hold slack at ``LINK_SYM`` and ``RING_IN``, and functional hold at both corners at sign-off
+   * - DR21
+     - SCAN_EN is held at 0 by case analysis in func and mbist, and only TEST_MODE's case is lifted, so by the plan's own statement the resizer never buffers the SCAN_EN net. The routed round works in the shift constraints for hold only. SCAN_EN drives the scan enable of every scan flop (about 3,260 by DR17, 5,200 in the original plan) across the 3.33 mm core, which is roughly 130 mm of wire and 35 pF (estimate) on one input pad's core-side output. In shift, where SCAN_EN is free, this net fails the slew, capacitance and fanout limits at sign-off.
+     - serious
+     - The flow's constraints leave SCAN_EN free (only sign-off's func and mbist modes hold it), so its net gets a buffer tree like any other. The plan now says so under Implementation flow.
+     - Slew, capacitance and fanout in the shift mode at sign-off
+   * - DR22
+     - The plan times every input that the tester drives from 5 ns after CLK, but the interface gives that window only for ``SCAN_EN``, ``RST_N`` and the scan inputs. The capture patterns also drive the other 23 inputs (``LINK_SYM[26:6]``, ``LINK_LOCK``, ``RING_IN``). A tester program written from the interface can change ``LINK_SYM[6]`` at 0 ns, and at the slow corner the capture edge reaches its west-strip register 3 to 4.5 ns later, so the register takes the new value and a good die fails the pattern.
+     - minor
+     - The interface gives the 5 to 10 ns window for every input that the patterns drive, by name, and states that ``LCLK`` and ``RCLK`` are held low in scan test, as the shift constraints assume.
+     - Shift-mode timing at sign-off with input delays on all 31 such inputs, checked against the interface's list
+   * - DR23
+     - The die derivation allows about 17 um per side for the core ring, but two rings of 10 um with the 2 um clearance that the plan uses between nets need at least 22 um before any offset from the core rows. The plan also places the VDD ring over the VSS pads' ``vss`` rail, so the ring reaches into the pad row, and no clearance is stated for the ring against the pad cells' own shapes of other nets, as there is for the straps.
+     - minor
+     - The table of sizes gives the ring band that the script builds (offset 4.5 um, two rings of 10 um, 2 um apart, 28.5 um), and the die is derived again (348.5 um per side, about 4.03 mm). The plan states that both rings lie between the pad cells' core edge and the core, and on which layer on each side.
+     - DRC and LVS at sign-off, and the floorplan check of the placed design against the derived die and core sizes
+   * - DR24
+     - The new text puts the bond pad above the pad cell's ``pad`` terminal, while the die derivation adds 70 um per side for a bond pad outside the pad cell. If the bond pad lies over the pad cell, the die should be 3.33 + 2 x 0.267 = 3.86 mm, and the 4.00 mm die has 7% more area than the utilization bound needs. If it lies outside, the sentence that joins it to the terminal as part of the pad is wrong.
+     - minor
+     - The plan states that the bond pad lies outside the pad cell, between it and the seal ring, overlapping the ``pad`` terminal along the cell's outer edge, which the die derivation already assumes.
+     - Floorplan check of the die size against the derivation, and LVS at sign-off with the port labels on Metal5
+   * - DR25
+     - CI runs the flow through global placement and holds the placed design to the scan targets, the six chains and their lengths (within 5%, about 41 flops) among them. The chains are now stitched after global placement, so the database that CI checks has no chains. The chain check then fails on every landing, because a check that cannot run fails, or checks nothing.
+     - minor
+     - CI's placement stage already includes the stitching hook after global placement. CI now also runs the chain check on the placed database and its failing case.
+     - CI floorplan and scan check on the stitched database, seen to fail once on an unstitched one
+   * - DR26
+     - The routed database already has filler cells in every free site, so a hold buffer that the routed round adds beside a per-macro input register in channel A has no site to go to unless the fillers are removed first. The plan names no antenna repair for the nets that the round routes again, and as the last stage the round would follow the metal fill and seal ring.
+     - minor
+     - Each round already removes the fillers, repairs antennas on the rerouted nets and inserts the fillers again, and the seal ring and metal fill follow the last round. The plan now states this order.
+     - DRC and antenna checks at sign-off on the final layout, and the run record of the routed round with the count of added cells

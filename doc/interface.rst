@@ -114,7 +114,8 @@ The chip changes these outputs on the second rising CLK edge after the rising CL
 ``RING_OUT`` and ``IRQ`` change after a rising edge of ``RCLK`` and are valid from 45 ns before the next rising edge until that edge.
 
 In scan test (``TEST_MODE`` high) the six scan chains run from ``LINK_SYM[k]`` to ``PIX[k]`` for k = 0 to 5, shifted on ``CLK`` while ``SCAN_EN`` is high.
-The tester runs ``CLK`` at 50 ns, changes ``SCAN_EN``, ``RST_N`` and the scan inputs from 5 to 10 ns after a rising edge of ``CLK`` at the pin, and strobes the outputs 10 ns before the next rising edge.
+The tester runs ``CLK`` at 50 ns and holds ``LCLK`` and ``RCLK`` low.
+It changes every input that it drives (``SCAN_EN``, ``RST_N``, ``LINK_SYM[26:0]``, ``LINK_LOCK`` and ``RING_IN``) from 5 to 10 ns after a rising edge of ``CLK`` at the pin, and strobes every output 10 ns before the next rising edge.
 ``SCAN_EN`` is held low outside scan test and is not timed in normal operation.
 The scan and BIST description is in the plan.
 

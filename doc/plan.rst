@@ -87,19 +87,19 @@ The sizes it finds are listed below.
      - 70 x 70 um
    * - Seal ring offset
      - 70 um
-   * - Core ring
-     - about 17 um
+   * - Core rings (offset 4.5 um, two rings of 10 um, 2 um apart)
+     - 28.5 um
    * - Macro ``RM_IHPSG13_1P_2048x64_c2_bm_bist``
      - 784.48 x 626.7 um
 
 The ten macros take 10 x 784.48 x 626.7 um = 4.92 mm2.
 The standard cells are estimated at 0.85 mm2 after scan insertion, clock tree and repair, from about 31,000 cells of which a sixth (about 5,200) are scan flops of 64 to 69 um2, so cells and macros take 5.77 mm2.
 At 52% utilization the core is 5.77 / 0.52 = 11.09 mm2, which is a square of 3.33 mm.
-Each side of the die adds the seal ring offset, the bond pad, the pad cell and the core ring, 70 + 70 + 180 + 17 = 337 um, so the die is 3.33 + 2 x 0.337 = 4.00 mm square.
+Each side of the die adds the seal ring offset, the bond pad, the pad cell and the core rings, 70 + 70 + 180 + 28.5 = 348.5 um, so the die is 3.33 + 2 x 0.349 = 4.03 mm square.
 
 The west pad row needs 33 x 80 um = 2640 um of pads, two corners of 180 um and the seal ring offset and bond pad of 140 um at each end, which is 2640 + 360 + 280 = 3280 um.
 A die of 3.28 mm would hold a core of only 2.61 mm, at 85% utilization, so utilization sets the size.
-The west row then has 4004 - 3280 = 724 um of pad filler, room for nine more pads.
+The west row then has 4030 - 3280 = 750 um of pad filler, room for nine more pads.
 Utilization is counted as standard cells and macros over the core area, without fill or filler cells.
 
 Clocks
@@ -571,14 +571,14 @@ The scanout read address runs from the east strip into both channels.
 Macros and pins are placed by a script that finds them by name and computes their positions from the macro size, with halos that keep the channel mouths routable.
 The first placement trials decide the final channel heights.
 
-Each signal port is declared on the Metal5 shape of its pad cell's ``pad`` terminal.
-The bond pad above joins that terminal to TopMetal2 as part of the pad, so no signal is wired above Metal5.
+The bond pad of each pad lies outside the pad cell, between it and the seal ring, and overlaps the ``pad`` terminal that runs along the cell's outer edge on Metal2 to TopMetal2.
+Each signal port is declared on the Metal5 shape of that terminal, so no signal net has a pin or wire above Metal5, and the bond pad's TopMetal2 belongs to the pad.
 
 Power grid
 ==========
 
 The core ring runs on TopMetal1 and TopMetal2 between the pads and the core and is fed by the four VDD and four VSS pads.
-Each ring is 10 um wide, VDD outside and VSS inside.
+Each ring is 10 um wide, VDD outside and VSS inside, and both lie between the pad cells' core edge and the core, on TopMetal2 along the south and north sides and on TopMetal1 along the west and east sides.
 The core grid uses Metal5, TopMetal1 and TopMetal2 above the Metal1 rails of the standard cells, with straps of 3.2 um on TopMetal1 and 2.2 um on TopMetal2 at a pitch of 75.6 um.
 Metal5 straps cross each macro to reach its ``VDD``, ``VDDARRAY`` and ``VSS`` pins on Metal4.
 
@@ -611,7 +611,7 @@ Each starts at a ``clock_mux`` that selects CLK under TEST_MODE, so that all sca
 The tree builder places a buffer every 350 um along its trunks.
 At 100 um the register trees took 16 to 20 buffer levels from the pads and about 3.8 ns of insertion at the slow corner, which the input hold budgets could not absorb.
 The roots that the builder gives the small gated trees drive 16 buffers, so each such net is split into groups of eight after the tree is built.
-The repair round on the routed database adds a buffer among the registers of any tree net whose driver lies more than 500 um from them, because legalization can leave a leaf buffer far from its cluster.
+The first round on the routed database buffers each clock mux's output beside the mux, because the mux2_2 drives the long net to its tree's root in 1.1 ns at the slow corner, buffers each macro's two clock pins after the band's clock gate, whose output otherwise slews past the macro's limit, and adds a buffer among the registers of a tree net that lie more than 400 um from its driver, because legalization can leave a leaf buffer far from part of its cluster.
 
 Implementation flow
 ===================
@@ -621,11 +621,14 @@ Synthesis uses ABC's area script, the floorplan and pad ring are derived from th
 Scan flops replace the plain ones before the power grid, and the chains are stitched after global placement.
 
 Timing is repaired after resizing, after the clock tree and again at global route, with margins for the routed parasitics (slew and capacitance 20%, setup 0.2 ns, hold 0.15 ns).
-The resizer leaves nets under case analysis alone, so TEST_MODE's case is lifted while it repairs and the test-mode net is buffered like any other.
+The resizer leaves nets under case analysis alone, so TEST_MODE's case is lifted for the electrical repair (slew, capacitance and fanout) only, and the constraints are read again before any timing repair.
+The flow's constraints leave SCAN_EN free, so its net is buffered like any other, and only sign-off's func and mbist modes hold it at 0.
 
-The last stage is a repair round on the routed database (``make eco``, the flow variant ``eco``).
-It reads the parasitics that sign-off extracts from the flow's layout, repairs slew, capacitance, setup and hold in the functional constraints, and hold again in the shift mode's constraints, in which all domains run on CLK.
-Only the cells it adds, resizes or moves are placed again, and only their nets are routed again.
+The last stage is two rounds on the routed database (``make eco``), each reading the parasitics that sign-off extracts from the layout before it.
+The first round (flow variant ``eco1``) adds the clock buffers named under `Clock tree`_, and the second (``eco``) repairs slew, capacitance, setup and hold in the functional constraints, and hold again in the shift mode's constraints, in which all domains run on CLK.
+The buffers come a round ahead of the repair because their own nets have no extracted parasitics in the round that adds them.
+Each round removes the fillers, places only the cells it adds, resizes or moves, routes only their nets again, repairs antennas on them and inserts the fillers again.
+The seal ring and metal fill are added to the GDS after the last round.
 The resizer does not repair clock-gating checks, so the enables of the band clock gates are closed by the electrical repair of their drivers.
 
 Scan

@@ -23,6 +23,8 @@ stage bench make bench
 stage place make place
 stage check-floorplan make check-floorplan
 stage check-floorplan-bad make check-floorplan-bad
+stage scan-check make scan-check
+stage scan-check-bad make scan-check-bad
 stage early make early
 
 if [ "$failed" -gt 0 ]; then

@@ -2,15 +2,16 @@ include = "signoff/lemongrass_tcon.limits.toml"
 design = "design.json"
 patience = 4
 
-# the layout after the flow's repair round on the routed database (make eco); base is the flow's own
+# the layout after the rounds on the routed database (make eco); base is the flow's own
 [vars]
+flow = "build/flow"
 variant = "eco"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/lemongrass_tcon/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/lemongrass_tcon/$variant/6_final.odb"
+synth = "$flow/results/ihp-sg13g2/lemongrass_tcon/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/lemongrass_tcon/$variant/6_final.odb"
 # the GDS with the seal ring and fill added by make gds
-gds = "build/flow/results/ihp-sg13g2/lemongrass_tcon/$variant/lemongrass_tcon.gds"
+gds = "$flow/results/ihp-sg13g2/lemongrass_tcon/$variant/lemongrass_tcon.gds"
 
 # pad cells take their timing from the I/O library of the same corner
 [[corner]]
