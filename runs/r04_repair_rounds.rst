@@ -73,3 +73,28 @@ Rounds on the routed layout
 The second round made hold worse.
 Its repair ran with no extracted parasitics on the nets of the buffers that the same round had added (the resizer fell back to wire-load models, EST-0027), so it misjudged the clock arrivals behind them, and the macro clock buffers delayed the macros against their ``A_DIN`` launch.
 The flow now adds the clock buffers in one round and repairs in the next, with sign-off's parasitics of the layout that holds them (commit 1c962a8).
+
+Whole sign-off run on the second round's layout
+===============================================
+
+``signoff run`` with every check, ``-j 8``, about 80 minutes, on the layout of the second round with the seal ring and ``scripts/metal_fill.py``'s fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - drc
+     - pass: 591 rules of the main deck and the density deck, no marker; the 916 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted; the extra rules were left out (``decks.extra_rules``)
+   * - lvs
+     - pass, 24 of 24 items, with the ports on the pad terminals' Metal5
+   * - power, ir
+     - 26.0 mW in the workload, 0.33% drop
+   * - slack
+     - setup -0.029 ns on 4 endpoints (FIFO row inputs, slow); hold -0.173 ns on 45 endpoints (fast) and -0.142 ns at 16 macro ``A_DIN`` pins (slow)
+   * - electrical
+     - 22 pins over 300 fF at the slow corner (worst a hold buffer at 361 fF); band 3's ``A_DOUT[40]`` at 68.7 fF against 64 at typical
+   * - clocks
+     - port-register skew in shift 1.583 ns against 1.5 (53 of 5,006 registers), clock-pin slew met (110 ps)
+
+Gatesim, routing, antenna, power, ir and drc failed only on the pending list's rows from run 3, which the items themselves passed.
