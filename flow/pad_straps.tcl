@@ -94,23 +94,58 @@ proc clear_stretch {rect side layer net spacing} {
   return [list [lindex $best 0] $y0 [lindex $best 1] $y1]
 }
 
-# a row of the grid's own via between two layers over an overlap, as many as fit along the strap
+# TopVia2 arrays already on the supply nets, where the grid's straps meet the rings
+proc grid_vias {} {
+  set found {}
+  foreach name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] && [string match via6_7_* [[$box getBlockVia] getName]]} {
+          lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# a row of the grid's own via between two layers over an overlap, as many as fit along the strap, each kept
+# 1.5 um from the grid's vias so that no two cut arrays merge or crowd
 proc via_row {swire via rect side} {
   set box [$via getBBox]
   set width [expr {[$box xMax] - [$box xMin]}]
   set height [expr {[$box yMax] - [$box yMin]}]
+  set clearance [um 1.5]
+  set existing [grid_vias]
   lassign $rect x0 y0 x1 y1
-  set count 0
+  set places {}
   if {$side in {south north}} {
     for {set x [expr {$x0 + $width / 2}]} {$x + $width / 2 <= $x1} {incr x [expr {$width + [um 1]}]} {
-      odb::dbSBox_create $swire $via $x [expr {($y0 + $y1) / 2}] STRIPE
-      incr count
+      lappend places $x [expr {($y0 + $y1) / 2}]
     }
   } else {
     for {set y [expr {$y0 + $height / 2}]} {$y + $height / 2 <= $y1} {incr y [expr {$height + [um 1]}]} {
-      odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] $y STRIPE
+      lappend places [expr {($x0 + $x1) / 2}] $y
+    }
+  }
+  set count 0
+  foreach {x y} $places {
+    set free 1
+    foreach other $existing {
+      lassign $other ox0 oy0 ox1 oy1
+      if {$x + $width / 2 + $clearance > $ox0 && $x - $width / 2 - $clearance < $ox1 &&
+          $y + $height / 2 + $clearance > $oy0 && $y - $height / 2 - $clearance < $oy1} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      odb::dbSBox_create $swire $via $x $y STRIPE
       incr count
     }
+  }
+  if {!$count} {
+    utl::error FLW 114 "No room for a via row on the [[$swire getNet] getName] strap."
   }
   return $count
 }
