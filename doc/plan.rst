@@ -584,7 +584,7 @@ Metal5 straps cross each macro to reach its ``VDD``, ``VDDARRAY`` and ``VSS`` pi
 
 The grid generator joins the rings to the pad ring's supply rails beside the pads but not at the VDD pads, whose TopMetal2 obstruction covers the place for its vias, and its VSS stubs on the south and north sides stop short of the inner ring.
 So each VDD pad gets a TopMetal2 strap from its core-side ``vdd`` pin to the VDD ring, and the south and north VSS pads get a TopMetal1 strap from their ``vss`` rail under the VDD ring to the VSS ring.
-Each strap keeps 2 um from every shape of the other net on its layer.
+Each strap keeps 2 um from every shape of the other net on its layer, and each of its TopVia2 arrays keeps 1.5 um from the grid generator's own, so that no cuts merge or crowd.
 
 The strap pitch is sized for a static drop of 3% of 1.2 V, 36 mV, on each rail in two workloads.
 The update burst loads the west strip and the write bus, and the MBIST run loads the macros.

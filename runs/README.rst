@@ -48,3 +48,33 @@ WNS and TNS are setup slack at the slow corner in func mode, hold is at the fast
      - 0 router violations; deck not run
      - 635,090
      - r03_current_rtl.rst
+   * - 4
+     - f04e5e4 (RTL), e6182c7 (flow)
+     - whole sign-off run after the second round on the routed layout
+     - -0.029 (sign-off); +0.128 after the first round; -1.117 on the flow's own layout
+     - -0.067
+     - -0.173 (fast)
+     - 0
+     - no marker (drc), LVS 24 of 24
+     - 650,858
+     - r04_repair_rounds.rst
+   * - 5
+     - 5bf6418 (flow)
+     - stopped in detailed routing
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not run
+     - not measured
+     - r06_pad_straps.rst (superseded by run 6, AREA_GROWTH 1.48)
+   * - 6
+     - f04e5e4 (RTL), 1c962a8 (flow)
+     - whole sign-off run on the final layout with seal ring and metal fill
+     - -0.303 (sign-off)
+     - -0.43
+     - met
+     - 0
+     - 0 router violations; deck: 15 TopVia2 markers at three supply-pad straps; LVS 24 of 24
+     - 660,202
+     - r06_pad_straps.rst

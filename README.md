@@ -5,11 +5,11 @@ An eDP receiver PHY on the west side delivers three link symbols per 90 MHz LCLK
 The chip writes the update rectangles it receives into its frame memory and refreshes the panel on the east side by itself at 30 to 100 Hz, so the source can put the link to sleep.
 The core runs at 85 MHz, ten March C- engines test the memories, every flop is on one of six scan chains, and a 10 MHz register ring configures the chip.
 
-<img src="runs/images/r02_placed.png" width="320" alt="Placed layout, run 2">
+<img src="runs/images/r06_routed.png" width="320" alt="Routed layout, run 6">
 
 The design is **not signed off**.
-The last sign-off run (run 3) was made on the current RTL without the DRC and LVS decks, and its open items stand in `signoff/pending` with their figures.
-The RTL is not frozen yet.
+The last whole sign-off run (run 6, on the final layout with seal ring and metal fill) leaves the open items in `signoff/pending` with their figures: setup on two endpoints, capacitance on 16 pins and 15 via markers at the supply-pad straps.
+The RTL is frozen at commit f04e5e4; a change to it now needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -19,22 +19,25 @@ The RTL is not frozen yet.
 | Scanout latency | exactly 7 core cycles | 7 | bench workload, f04e5e4 |
 | MBIST, ten macros | within 42,000 cycles | 20,486 | bench mbist, f04e5e4 |
 | Burst rate | at most 2.6 cycles per word | 2.542 | bench workload, f04e5e4 |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, 99.3% lines, 99.0% branches, mutants pass | sign-off checks, f04e5e4 |
-| Placed setup slack, func and mbist, slow corner | no worse than -0.59 ns | -0.009 ns after the clock tree and repair, placement parasitics; -5.03 ns before the first timing repair | run 3, f04e5e4 |
-| Routed setup slack at sign-off | no negative slack | -0.989 ns on 20 endpoints | run 3, f04e5e4 |
-| Hold at sign-off | no negative slack | -0.800 ns (func, slow), -3.469 ns removal (shift) | run 3, f04e5e4 |
-| Utilization | 52% | 51.4% placed, 52.5% routed | runs 2 and 3 |
-| Die | near square | 3930 x 3930 um | run 2 |
-| Cells | about 31,000 | 20,272 logic cells at synthesis; about 31,400 routed besides fill and antenna diodes | runs 3 and 2 |
-| Equivalence, RTL match, crossings, structure | pass | pass | run 3, f04e5e4 |
-| Gate-level bench | all runs on both netlists | synthesized netlist passes; final netlist stops on a zero-delay loop | run 3, f04e5e4 |
-| Global route overflow, routing violations | none | 0, 0 | run 2 |
-| LVS | clean | 24 of 24 items pass, on the layout of the older RTL | run 2 |
-| DRC with fill | clean | not judged: metal fill not finished | run 2 |
-| Static IR drop | within 3% per rail | not measured | runs 2 and 3 |
-| Scan chains | six, within 5% | 834 to 835 flops, 12 lockup latches; shift simulation passes on the final netlist | run 3, f04e5e4 |
-| Four-state run after reset | no unknown control output | pass on the final netlist | run 3, f04e5e4 |
-| BIST-cell rule | no BIST cell at a macro's functional pins | pass for all ten macros | run 3, f04e5e4 |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, 99.3% lines, 99.0% branches, mutants pass | run 6 sign-off, f04e5e4 |
+| Gate-level bench | all runs on both netlists | all twelve runs pass on the synthesized and the final netlist, from three random starts and from all ones | run 6 sign-off |
+| Setup at sign-off | no negative slack | -0.303 ns on 2 of 12,245 endpoints (func and mbist, slow) | run 6 |
+| Hold, recovery, removal at sign-off | no negative slack | met in func, mbist and shift at all three corners | run 6 |
+| Slew, capacitance, fanout | within the limits | no slew or fanout miss; 16 pins up to 345 fF against 300 fF (slow) | run 6 |
+| Clock trees | clock-pin slew 150 ps, port registers within the skew bound | met | run 6 |
+| Utilization | 52% | 50.6% placed, 51.8% final | run 6 |
+| Die | near square, sized by utilization or the west pad row | 3980 x 3980 um, by utilization | run 6 |
+| Cells | about 31,000 | 20,270 logic cells at synthesis | run 6 |
+| Equivalence, RTL match, crossings, structure | pass | pass | run 6 |
+| Routing, antenna | no overflow or violation; signals on Metal1 to Metal5 | no overflow, no violation, no port net above Metal5, no antenna violation | run 6 |
+| DRC with fill | clean | 15 TopVia2 markers at three supply-pad straps, fixed in the flow after the run and not yet run through the deck; run 4's layout, which had no pad straps, passed with fill and density | runs 6 and 4 |
+| LVS | clean | 24 of 24 items pass | run 6 |
+| Power | measured | 25.5 mW in the workload, 140.9 mW with all BIST engines running | run 6 |
+| Static IR drop | within 3% per rail | 0.19% in the workload, 0.66% with all BIST engines running | run 6 |
+| Supply current | within the DC limits | every segment, via and supply pad within its limit | run 6 |
+| Scan chains | six, within 5% | 834 to 835 flops, 12 lockup latches; shift simulation passes on the final netlist | run 6 |
+| Four-state run after reset | no unknown control output | pass on the final netlist | run 6 |
+| BIST-cell rule | no BIST cell at a macro's functional pins | pass for all ten macros | run 6 |
 
 Flat timing is the level's own timing, because the chip is one flat level.
 
@@ -53,15 +56,16 @@ The test command is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply pin), the floorplan check and its failing case, and `signoff run --early` on the placed database.
+It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply pin), the floorplan check and the scan-chain check with their failing cases, and `signoff run --early` on the placed database.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make place`, `make cts`, `make route`, `make gds` | the flow to each stage, in `build/flow` |
-| `make signoff` | a clean rebuild to GDS, the whole sign-off run and the project's own checks |
-| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation and routing layers |
+| `make place`, `make cts`, `make route` | the flow to each stage, in `build/flow` (`FLOW_BUILD` names another folder) |
+| `make eco`, `make gds` | the clock and repair rounds on the routed layout, then the seal ring and metal fill |
+| `make signoff` | a clean rebuild to GDS, the whole sign-off run, the power and drop run with all BIST engines running, the supply-current check on both, and the project's own checks |
+| `make check-floorplan`, `make check-floorplan-final` | utilization, keep-outs, pin sides, macro orientation and routing layers, on the placed and on the final layout |
 | `make scan-check`, `make scan-sim`, `make xcheck` | chain lengths, the shift simulation through all six chains, and the four-state run after reset |
 | `make pad-list`, `make bist-cell-check`, `make supply-current` | the pad list, the BIST-cell rule, and supply current against the DC limits |
 | `make clock-report` | skew, insertion delay and port-register spread per clock |
