@@ -591,8 +591,8 @@ The update burst loads the west strip and the write bus, and the MBIST run loads
 With ten engines, all ten macros are accessed in each cycle during MBIST, at a mean of about 139 pJ per access (the macro's typical Liberty view, March C- with equal reads and writes), which is about 118 mW or 98 mA at 1.2 V (estimate).
 In the update burst one macro is written every 2.54 cycles and read every 32, about 5.5 mW (estimate).
 The analysis feeds the grid only at the pads.
-Sign-off checks the drop in the workload run, and a script of the project checks it with all BIST engines running.
-Another script of the project holds the current in the supply pads and straps to the kit's DC limits.
+Sign-off checks the drop in the workload run, and a second sign-off configuration (``signoff/lemongrass_tcon_mbist.toml``) runs power and drop again on the mbist run, in the window in which all ten engines run.
+A script of the project holds the current in the supply pads, straps and vias of both runs to the kit's DC limits.
 
 Clock tree
 ==========
