@@ -65,6 +65,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
 
 # placement
 export DONT_BUFFER_PORTS = 1
+# timing-driven placement stops on the core reset net when it keeps its repairs (RSZ-2008), and with
+# virtual repairs alone, the wide nets held, the worst setup slack after the tree was -0.497 ns against
+# +0.188 ns without it (run 7)
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62

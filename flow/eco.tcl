@@ -22,6 +22,9 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+# nets that the round creates or changes lose their extracted parasitics, and without a placement estimate
+# underneath they would count as having no wire at all
+estimate_parasitics -placement
 dict for {corner name} $spef_names {
   read_spef -corner $corner $::env(ECO_SPEF)/$name.spef
 }
@@ -109,6 +112,8 @@ if {$::env(ECO_KIND) eq "clock"} {
   utl::info FLW 96 "$far_buffers clock nets got a buffer among their far registers."
 } else {
   source $::env(FLOW_DIR)/repair_procs.tcl
+  # the new nets are judged by placement estimates, which miss the routes' detours
+  set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
   repair_design_all 1
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

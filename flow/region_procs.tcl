@@ -99,6 +99,47 @@ proc assign_logic_to_regions {} {
   utl::info FLW 71 "$assigned unnamed cells join the region of the registers they feed."
 }
 
+# registers that no prefix names (synthesis renamed them after a net above their module, such as the link
+# parser's pixel registers) would be kept out of the fences around every cell they connect to, so each joins
+# the one region that its other neighbours share; repeated, since such registers often feed one another
+proc assign_registers_to_regions {} {
+  set block [ord::get_db_block]
+  set assigned 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || ![is_register $inst]} continue
+      # registers named inside a module, such as the bank mux's, are left outside the fences on purpose
+      set name [plain_name $inst]
+      set output [$inst findITerm Q]
+      if {[string index $name 0] eq "_" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        set name [string map {\\ {}} [[$output getNet] getName]]
+      }
+      if {[regexp {^u_core\.u_} $name]} continue
+      set neighbours {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        # resets and the scan enable reach every region
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 50} continue
+        foreach other [$net getITerms] {
+          set group [[$other getInst] getGroup]
+          if {[$other getInst] ne $inst && $group ne "NULL"} {
+            lappend neighbours [$group getName]
+          }
+        }
+      }
+      set neighbours [lsort -unique $neighbours]
+      if {[llength $neighbours] == 1} {
+        [$block findGroup [lindex $neighbours 0]] addInst $inst
+        incr assigned
+        set changed 1
+      }
+    }
+  }
+  utl::info FLW 78 "$assigned registers outside every prefix join the region of their neighbours."
+}
+
 proc inside_any {boxes x y} {
   foreach box $boxes {
     lassign $box x_low y_low x_high y_high

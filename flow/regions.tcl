@@ -51,4 +51,6 @@ dict for {band macro} $macro_boxes {
 
 # logic without a name of its own follows the registers that it feeds
 assign_logic_to_regions
+assign_registers_to_regions
+assign_logic_to_regions
 report_regions

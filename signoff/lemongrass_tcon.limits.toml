@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 41000
 
 [limits]
 ir_drop_pct = 3
@@ -101,3 +101,13 @@ max = 42000
 [[goal]]
 figure = "bench_burst_cycles_per_word"
 max = 2.6
+
+[[goal]]
+figure = "die_area_um2"
+max = 15840400
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 0.98
+max = 1.02
