@@ -99,9 +99,38 @@ proc assign_logic_to_regions {} {
   utl::info FLW 71 "$assigned unnamed cells join the region of the registers they feed."
 }
 
-# registers that no prefix names (synthesis renamed them after a net above their module, such as the link
-# parser's pixel registers) would be kept out of the fences around every cell they connect to, so each joins
-# the one region that its other neighbours share; repeated, since such registers often feed one another
+# registers that no prefix names (synthesis renamed them after a net above their module or after no net at
+# all, such as the link parser's pixel and header registers) would be kept out of the fences around the logic
+# they work with, so each joins the one region that the cells around it share, found through up to three levels
+# of logic that has no region yet; repeated, since such registers often feed one another
+proc register_neighbour_regions {inst} {
+  set regions {}
+  set seen [dict create [$inst getId] 1]
+  set front [list $inst]
+  for {set level 0} {$level < 3 && [llength $front]} {incr level} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        # resets, the scan enable and unbuilt clocks reach every region
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 50} continue
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {[dict exists $seen [$neighbour getId]]} continue
+          dict set seen [$neighbour getId] 1
+          if {[$neighbour getGroup] ne "NULL"} {
+            lappend regions [[$neighbour getGroup] getName]
+          } elseif {[[$neighbour getMaster] getType] eq "CORE" && ![is_register $neighbour]} {
+            lappend next $neighbour
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [lsort -unique $regions]
+}
+
 proc assign_registers_to_regions {} {
   set block [ord::get_db_block]
   set assigned 0
@@ -117,21 +146,9 @@ proc assign_registers_to_regions {} {
         set name [string map {\\ {}} [[$output getNet] getName]]
       }
       if {[regexp {^u_core\.u_} $name]} continue
-      set neighbours {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        # resets and the scan enable reach every region
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 50} continue
-        foreach other [$net getITerms] {
-          set group [[$other getInst] getGroup]
-          if {[$other getInst] ne $inst && $group ne "NULL"} {
-            lappend neighbours [$group getName]
-          }
-        }
-      }
-      set neighbours [lsort -unique $neighbours]
-      if {[llength $neighbours] == 1} {
-        [$block findGroup [lindex $neighbours 0]] addInst $inst
+      set regions [register_neighbour_regions $inst]
+      if {[llength $regions] == 1} {
+        [$block findGroup [lindex $regions 0]] addInst $inst
         incr assigned
         set changed 1
       }
