@@ -9,6 +9,9 @@ all: place
 -include flow/Makefile.inc
 -include flow/scan.mk
 -include scripts/checks.mk
+-include scripts/test_doc.mk
+-include scripts/views.mk
+-include scripts/report.mk
 
 # sign-off checks that need only the sources
 bench:

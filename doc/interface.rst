@@ -117,7 +117,7 @@ In scan test (``TEST_MODE`` high) the six scan chains run from ``LINK_SYM[k]`` t
 The tester runs ``CLK`` at 50 ns and holds ``LCLK`` and ``RCLK`` low.
 It changes every input that it drives (``SCAN_EN``, ``RST_N``, ``LINK_SYM[26:0]``, ``LINK_LOCK`` and ``RING_IN``) from 5 to 10 ns after a rising edge of ``CLK`` at the pin, and strobes every output 10 ns before the next rising edge.
 ``SCAN_EN`` is held low outside scan test and is not timed in normal operation.
-The scan and BIST description is in the plan.
+The scan and BIST description is in Lemongrass-TCON scan and memory BIST.
 
 Link input
 ==========

@@ -668,6 +668,7 @@ March C- leaves every word at zero, so ``FRAME_VALID`` is cleared and scanout se
 Only an update whose START entry was read after MBIST can set the frame valid, so the tail of an update held in the FIFO never marks an erased frame valid.
 During MBIST the panel timing continues with ``PIX`` at 0.
 Pass or fail per macro and the done and busy bits are read over the ring (Lemongrass-TCON interface, Memory test), and done raises ``IRQ_STATUS.BIST_DONE``.
+The test procedure, the chain table of the final layout and the measured test figures are in Lemongrass-TCON scan and memory BIST.
 
 Protocol models
 ===============
@@ -742,28 +743,4 @@ Measured results are kept in the run records and the README.
 Integration notes
 =================
 
-The pad list in bond order is generated from the placed pad ring and is delivered with the layout.
-
-.. list-table:: Board requirements
-   :header-rows: 1
-
-   * - Item
-     - Requirement
-   * - ``VDD``, ``VSS``
-     - 1.2 V core supply (1.08 to 1.32 V), all four pairs bonded, because the IR-drop analysis feeds the core ring from all pads
-   * - ``IOVDD``, ``IOVSS``
-     - 3.3 V I/O supply (3.0 to 3.6 V), all four pairs bonded
-   * - ``CLK``
-     - 85 MHz, running whenever the chip is out of reset
-   * - ``LCLK``
-     - 90 MHz from the PHY, may stop no sooner than 32 cycles after the last symbol, with ``LINK_SYM`` and ``LINK_LOCK`` changing 1.0 to 4.4 ns after its rising edge at the pin
-   * - ``RCLK``
-     - 10 MHz, shared with the PHY, asynchronous to CLK and LCLK
-   * - ``RST_N``
-     - active low, asserted asynchronously, needs no clock to assert, each domain leaves reset on its clock after it rises (the link domain only once LCLK runs)
-   * - ``TEST_MODE``, ``SCAN_EN``
-     - held low in operation
-   * - East outputs
-     - at most 10 pF each
-   * - Scan test
-     - TEST_MODE high, shift at up to 20 MHz on CLK, chains from ``LINK_SYM[5:0]`` to ``PIX[5:0]``, followed by a chip reset and a whole-frame update
+Supplies and bonding, board loads, clocks, reset, test entry, the hand-off views and the figures measured on the layout are given for the chip integrator in Lemongrass-TCON integration notes.
