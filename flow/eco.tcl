@@ -22,12 +22,6 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-# nets that the round creates or changes lose their extracted parasitics, and without a placement estimate
-# underneath they would count as having no wire at all
-estimate_parasitics -placement
-dict for {corner name} $spef_names {
-  read_spef -corner $corner $::env(ECO_SPEF)/$name.spef
-}
 set_dont_use $::env(DONT_USE_CELLS)
 
 source $::env(FLOW_DIR)/port_pins.tcl
@@ -43,6 +37,14 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# nets that the round creates or changes lose their extracted parasitics, and without a placement estimate
+# underneath they would count as having no wire at all; the estimate must follow the start of incremental
+# routing, or the resizer stops on an inconsistent parasitics state (EST-0104)
+estimate_parasitics -placement
+dict for {corner name} $spef_names {
+  read_spef -corner $corner $::env(ECO_SPEF)/$name.spef
+}
 
 set dbu [$block getDbUnitsPerMicron]
 proc load_pin {iterm} {
