@@ -78,3 +78,23 @@ WNS and TNS are setup slack at the slow corner in func mode, hold is at the fast
      - 0 router violations; deck: 15 TopVia2 markers at three supply-pad straps; LVS 24 of 24
      - 660,202
      - r06_pad_straps.rst
+   * - 7
+     - f04e5e4 (RTL), c55d3ed and 019b322 (flow)
+     - placements with and without timing-driven placement, to the tree; the second to a sign-off timing run after the rounds
+     - +0.352 (sign-off, flow7b after the rounds); -0.497 after the tree with timing-driven placement
+     - 0
+     - -0.137 (slow, one macro data pin)
+     - 0
+     - not run
+     - 666,768 (after the rounds)
+     - r07_placement_fence.rst
+   * - 8
+     - f04e5e4 (RTL), 019b322 and aea47e3 (flow)
+     - whole sign-off run of ``make signoff`` from a clean clone
+     - +0.641 (sign-off)
+     - 0
+     - -0.079 (slow), -0.031 (fast), one macro data pin
+     - 0
+     - 0 router violations; drc see record; LVS 24 of 24
+     - see record
+     - r08_closure_first.rst
