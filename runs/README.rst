@@ -95,6 +95,6 @@ WNS and TNS are setup slack at the slow corner in func mode, hold is at the fast
      - 0
      - -0.079 (slow), -0.031 (fast), one macro data pin
      - 0
-     - 0 router violations; drc see record; LVS 24 of 24
-     - see record
+     - no marker (main and density decks); LVS 24 of 24
+     - 658,640
      - r08_closure_first.rst

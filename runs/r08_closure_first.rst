@@ -52,7 +52,13 @@ Sign-off
      - 24 of 24
    * - DRC, main and density decks
      - 15 TopVia2 markers at three supply-pad straps
-     - see below
+     - no marker (916 Pad.fR markers where the kit's bond pads meet their I/O cells, noted by the command and not counted)
+   * - Power, workload
+     - 25.5 mW
+     - 25.1 mW
+
+The supply-pad straps with the via rows of commit 6ed61cf pass the main and the density deck, so the 15 TopVia2 markers of run 6 are gone; the run took 57 minutes in the decks.
+The run wrote ``runs/signoff.csv`` (``--record``), and its verdict was SIGNOFF FAIL: antenna failed, slack and electrical were open, and the pending rows for drc and record had nothing left under them.
 
 Setup closed: the two endpoints of run 6 came from the register outside its fence, and the worst setup slack of every mode is now +0.641 ns at the slow corner.
 The rest failed in the repair round, and for three reasons that the round's own log and a replay of it show.
