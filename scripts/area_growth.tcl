@@ -140,7 +140,7 @@ dict for {name entry} $final {
       clkbuf_* - clkload* - clkfan_* - clone_* {set class tree}
       clkmux_buffer_* - macro_clock_buffer_* - clock_far_buffer_* {set class round_clock}
       hold* {set class [expr {[dict get $first $name] in {eco1 eco2 eco} ? "round_hold" : "flow_hold"}]}
-      wire* - fanout* - load_slew* - max_cap* - max_length* {set class design}
+      wire* - fanout* - load_slew* - max_cap* - max_length* - extracted_cap_buffer_* {set class design}
       rebuffer* - split* - clone* {set class setup}
     }
     if {$class eq "" && [string match sg13g2_tie* $master]} {

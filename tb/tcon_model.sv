@@ -68,6 +68,7 @@ package tcon_model;
     bit lead_interrupted;
     bit lead_unknown;
     int header_unknown_at;
+    bit header_unknown_every;
     int framing;
     int fill_period;
     int fill_count;
@@ -239,6 +240,7 @@ package tcon_model;
     update.lead_interrupted = 1'b0;
     update.lead_unknown = 1'b0;
     update.header_unknown_at = -1;
+    update.header_unknown_every = 1'b0;
     update.framing = 6;
     update.fill_period = 0;
     update.fill_count = 1;
@@ -385,15 +387,17 @@ package tcon_model;
         push_symbol(SYMBOL_FILL);
     endfunction
 
-    // optional unknown control symbol before one header byte
+    // optional unknown control symbol before one header byte, or before every byte and the check byte
     static function void push_packet(input bit [63:0] header, input bit [7:0] check, input event_kind_t kind,
-                                     input int update, input int unknown_at = -1);
+                                     input int update, input int unknown_at = -1, input bit unknown_every = 1'b0);
       push_symbol(SYMBOL_SS);
       for (int byte_index = 0; byte_index < 8; byte_index++) begin
-        if (byte_index == unknown_at)
+        if (byte_index == unknown_at || unknown_every)
           push_symbol(SYMBOL_UNKNOWN, EVENT_UNKNOWN_CONTROL, -1);
         push_data(header[8 * byte_index +: 8]);
       end
+      if (unknown_every)
+        push_symbol(SYMBOL_UNKNOWN, EVENT_UNKNOWN_CONTROL, -1);
       push_symbol({1'b0, check}, kind, update);
     endfunction
 
@@ -460,7 +464,8 @@ package tcon_model;
           push_packet(other_header, header_check(other_header), EVENT_NONE, -1);
         end
       end
-      push_packet(header ^ update.header_flip, check ^ update.check_flip, EVENT_PACKET, id, update.header_unknown_at);
+      push_packet(header ^ update.header_flip, check ^ update.check_flip, EVENT_PACKET, id, update.header_unknown_at,
+                  update.header_unknown_every);
 
       lines = update.height;
       if (update.error == ERROR_SS_EARLY || update.error == ERROR_EU_EARLY)

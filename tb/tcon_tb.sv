@@ -324,7 +324,7 @@ class tcon_bench extends tcon_reference;
       2: loss = 1;
       default: loss = (packet_phase <= 2) ? 1 : (packet_phase == 3) ? 2 : 0;
     endcase
-    if (loss == 0 && capture >= clk_stop_start - 100.0 && capture <= clk_stop_end + 300.0)
+    if (loss == 0 && clk_stop_overflow && capture >= clk_stop_start - 100.0 && capture <= clk_stop_end + 300.0)
       loss = 2;
     return loss;
   endfunction
@@ -1072,6 +1072,7 @@ class tcon_bench extends tcon_reference;
   // applies a core reset, which is known once PCLK fails to rise four edges later.
   realtime clk_stop_start = -1.0e9;
   realtime clk_stop_end = -1.0e9;
+  bit clk_stop_overflow = 1'b0;
   bit test_mode_active = 1'b0;
   bit core_reset_requested = 1'b0;
   bit pclk_held = 1'b1;
@@ -2129,15 +2130,19 @@ class tcon_bench extends tcon_reference;
     check_all_status("after refill");
     bist_offset_sweep(duration);
 
-    // a core reset clears the MBIST results
+    // a core reset clears the MBIST results, and its release raises no BIST_DONE
+    clear_irq();
     core_reset_hold();
     wait_rclk(16);
     expect_register(REG_BIST_STATUS, 16'h0000, "BIST_STATUS in core reset");
     expect_register(REG_BIST_FAIL, 16'h0000, "BIST_FAIL in core reset");
     core_reset_release();
+    expect_register(REG_BIST_STATUS, 16'h0000, "BIST_STATUS right after core reset");
     wait_rclk(20);
     check_status("after core reset");
+    expect_register(REG_BIST_STATUS, 16'h0000, "BIST_STATUS after core reset");
     expect_register(REG_BIST_FAIL, 16'h0000, "BIST_FAIL after core reset");
+    check_irq("after core reset");
   endtask
 
   // 3: the link sleeps 32 LCLK cycles after the last symbol and every status register is read
@@ -2526,6 +2531,7 @@ class tcon_bench extends tcon_reference;
     int seen;
     int stopped;
     seen = words_seen.exists(id) ? words_seen[id] : 0;
+    clk_stop_overflow = 1'b1;
     clk_stop_start = $realtime;
     clk_stop_end = 1.0e12;
     clk_hold = 1'b1;
@@ -2541,6 +2547,30 @@ class tcon_bench extends tcon_reference;
     note($sformatf("CLK stopped for %0.0f ns, %0d words captured meanwhile", stop_ns, stopped));
   endtask
 
+  // CLK stopped while the link idles with LCLK running. The FIFO then holds nothing, so an update sent
+  // meanwhile waits in it and loses no word. Its EU follows the restart, because the model times the
+  // completion from the EU.
+  task clk_stop_idle(input real stop_ns, input update_t update);
+    int id;
+    link_auto_sleep = 1'b0;
+    wait_link_idle();
+    wait_clk(100);
+    clk_stop_overflow = 1'b0;
+    clk_stop_start = $realtime;
+    clk_stop_end = 1.0e12;
+    clk_hold = 1'b1;
+    wait_ns(stop_ns);
+    update.hold_end = 1'b1;
+    id = queue_update(update);
+    wait_link_idle();
+    wait_ns(500.0);
+    clk_hold = 1'b0;
+    clk_stop_end = $realtime;
+    push_symbol(SYMBOL_EU, EVENT_COMPLETE, id);
+    wait_writes_done();
+    link_auto_sleep = 1'b1;
+  endtask
+
   task run_narrow_columns();
     timing_t timing;
     update_t update;
@@ -2548,6 +2578,8 @@ class tcon_bench extends tcon_reference;
     int widths[$];
     int id;
     int lost_before;
+    bit [15:0] lost_words;
+    realtime value_ns;
 
     timing = make_timing(320, 16, 24, 1, 100);
     power_up(timing);
@@ -2579,6 +2611,13 @@ class tcon_bench extends tcon_reference;
     if (model_lost_max != lost_before)
       fail("model counts lost words in the narrow columns");
     check_all_status("narrow columns");
+
+    // the overflow leaves LOST_WORDS known only within a range, so the held update is judged by its change
+    ring_read(REG_LOST_WORDS, lost_words, value_ns);
+    clk_stop_idle(2500.0, rectangle(64, 100, 8, 1, 92));
+    wait_ns(RING_SETTLE_NS);
+    expect_register(REG_LOST_WORDS, lost_words, "LOST_WORDS after an update held across a stopped CLK");
+    check_all_status("update held across a stopped CLK");
   endtask
 
   // 8: clipping at the right and bottom edges, and overlapping rectangles
@@ -2790,6 +2829,23 @@ class tcon_bench extends tcon_reference;
     wait_writes_done();
     wait_ns(4000.0);
     check_counters("control symbols in headers and lines");
+
+    // unknown control symbols at the full rate, up to the check byte of each header. A round is 753
+    // symbols, 251 LCLK cycles, which moves the header end by 0.047 of a CLK period, less than one
+    // LCLK cycle does, so the 36 rounds meet every phase of LCLK against CLK.
+    for (int i = 0; i < 900; i++)
+      push_symbol(SYMBOL_UNKNOWN, EVENT_UNKNOWN_CONTROL, -1);
+    for (int round = 0; round < 36; round++) begin
+      for (int i = 0; i < 717; i++)
+        push_symbol(SYMBOL_UNKNOWN, EVENT_UNKNOWN_CONTROL, -1);
+      update = rectangle(4 * (round % 18), 100 + round / 18, 4, 1, 150 + round);
+      update.header_unknown_every = 1'b1;
+      void'(queue_update(update));
+      push_fill(2);
+    end
+    wait_writes_done();
+    wait_ns(4000.0);
+    check_counters("unknown control symbols at the full rate");
 
     // descrambling off
     ring_write(REG_LINK_CTRL, 16'h0000);
