@@ -482,9 +482,55 @@ Size
 
 The planned size is about 31,000 cells after scan, clock tree and repair.
 The first synthesis gave 18,991 logic cells (buffers and ties excluded) with five engines, and each further engine adds about 110 cells, so ten engines come nearest to the planned size.
-With ten engines and the link side re-pipelined, synthesis gives 20,272 logic cells (run 3).
-The clock tree, timing repair and hold buffers bring the routed design to about 31,400 cells besides fill and antenna diodes (run 2), close to the plan.
-The standard-cell area, 0.64 mm2 after routing, is smaller than the plan's estimate of 0.85 mm2, and the die stays sized by utilization.
+With ten engines and the link side re-pipelined, synthesis gives 20,270 logic cells (run 3, and 21,887 cells with its ties and buffers).
+Scan, the clock trees, hold and design repair and the rounds on the routed layout bring the final layout to 34,105 standard cells besides fill, decap and tap cells (run 9), about 10% above the plan, and the standard-cell area grows 1.68 times from synthesis to 0.659 mm2.
+That is smaller than the plan's estimate of 0.85 mm2, and the die stays sized by utilization.
+
+.. list-table:: Growth from synthesis to the final layout (run 9, ``make area-growth``)
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Area (um2)
+   * - synthesis
+     - 21,887
+     - 392,702
+   * - buffers and a tie cell removed after synthesis
+     - -1,617
+     - -13,327
+   * - scan flops replacing plain flops (5,006 changed)
+     - 0
+     - 72,948
+   * - lockup latches, their ties and the chain-end muxes
+     - 30
+     - 544
+   * - tie cells, one for each constant pin of a flop
+     - 2,663
+     - 19,327
+   * - clock tree buffers
+     - 1,741
+     - 65,248
+   * - clock buffers of the first round on the routed layout
+     - 85
+     - 3,856
+   * - hold buffers of the flow
+     - 2,883
+     - 47,071
+   * - hold buffers of the rounds on the routed layout (functional and shift)
+     - 376
+     - 6,169
+   * - design repair buffers (slew, capacitance, fanout, long wires)
+     - 5,611
+     - 61,385
+   * - setup repair buffers and resized cells (175 changed)
+     - 21
+     - 889
+   * - antenna diodes
+     - 425
+     - 2,313
+   * - final layout
+     - 34,105
+     - 659,124
 
 Refresh timing
 ==============
