@@ -98,3 +98,13 @@ WNS and TNS are setup slack at the slow corner in func mode, hold is at the fast
      - no marker (main and density decks); LVS 24 of 24
      - 658,640
      - r08_closure_first.rst
+   * - 9
+     - f04e5e4 (RTL), 3ea42db (flow), 41b6dca (bench); run 8's flow database and clock round
+     - whole sign-off run after three rounds on the routed layout: SIGNOFF PASS
+     - +0.624 (sign-off)
+     - 0
+     - +0.066 (fast)
+     - 0
+     - no marker (main and density decks); LVS 24 of 24
+     - 659,124
+     - r09_three_rounds.rst

@@ -71,3 +71,5 @@ The rest failed in the repair round, and for three reasons that the round's own 
 
 The fixes (commit 3ea42db) are in ``flow/eco.tcl`` and ``flow/Makefile.inc``: the round reads the SPEF back for every net whose pins did not change (``flow/spef_nets.py`` copies those nets out of sign-off's SPEF), gives each driver that is still over its limit by extraction a ``sg13g2_buf_4`` beside it, and repairs again; antenna repair and routing repeat while a net breaks the rule; and a third round, with the parasitics of the second and a 0.05 ns hold margin, repairs what the second round's routing moved.
 Run 9 tries them on this run's routed layout.
+
+The mbist configuration passed (138.2 mW, 0.63% drop), and of the project's own checks all passed on this layout but the chain table check, which found the committed table still run 6's (chains 0 and 1 had swapped their lengths of 834 and 835); the table was regenerated from run 9's layout, whose flow database is this run's.

@@ -47,6 +47,34 @@ Sign-off
    * - Antenna
      - 2 nets
      - 0
+   * - DRC, main and density decks
+     - no marker
+     - no marker
+   * - LVS
+     - 24 of 24
+     - 24 of 24
+   * - Power, workload / all BIST engines
+     - 25.1 mW / 138.2 mW
+     - 25.1 mW / 138.2 mW
+   * - Static drop, workload / all BIST engines (VDD)
+     - 0.17% / 0.63%
+     - 0.17% / 0.63%
+   * - Standard-cell area
+     - 658,640 um2
+     - 659,124 um2
+
+The whole run (``signoff run signoff/lemongrass_tcon.toml -D flow=build/flow9 -j 7 --record``) ended with
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3534 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lemongrass_tcon: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with an empty pending list, and wrote ``runs/signoff.csv``.
+The mbist configuration (``signoff/lemongrass_tcon_mbist.toml``, power and ir) passed with 138.2 mW and 0.63% drop, and the supply-current check passed on both workloads (at most 34.6 mA in a supply pad, with all engines running).
+``make views`` wrote all 15 views from this layout and this sign-off run.
 
 The capacitance misses are gone because the rounds now judge the nets they leave alone by extraction: on run 8's layout the second round buffered 14 drivers that the resizer's own estimate had passed, the third five more that the second round's routing had put over, and sign-off finds none.
 The hold miss at band 2's macro data pin is gone in the third round, which saw the pin with the second round's extracted parasitics and needed one hold buffer.

@@ -5,46 +5,76 @@ An eDP receiver PHY on the west side delivers three link symbols per 90 MHz LCLK
 The chip writes the update rectangles it receives into its frame memory and refreshes the panel on the east side by itself at 30 to 100 Hz, so the source can put the link to sleep.
 The core runs at 85 MHz, ten March C- engines test the memories, every flop is on one of six scan chains, and a 10 MHz register ring configures the chip.
 
-<img src="runs/images/r06_routed.png" width="320" alt="Routed layout, run 6">
+<img src="runs/images/r09_routed.png" width="320" alt="Final layout, run 9">
 
-The design is **not signed off**.
-The last whole sign-off run (run 6, on the final layout with seal ring and metal fill) leaves the open items in `signoff/pending` with their figures: setup on two endpoints, capacitance on 16 pins and 15 via markers at the supply-pad straps.
+The final layout of run 9 (RTL f04e5e4, flow 3ea42db, bench 41b6dca) gives **SIGNOFF PASS** at the level `lemongrass_tcon`: every check passed, in the func, mbist and shift modes at the slow, typical and fast corners, on the GDS with seal ring and metal fill, and every one of the project's own checks passes on the same layout.
+Run 9 is not yet one `make signoff` from an empty `build/`: its flow database and clock round come from such a run at commit 019b322 (run 8), and `make` rebuilt the two repair rounds, the GDS and the sign-off run at 3ea42db; no file that the earlier stages read changed between the two commits.
+The clean rebuild at the current commit is the next run, and no release has been made.
+
 The RTL is frozen at commit f04e5e4; a change to it now needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-| Target | Specification | Result | Run, commit |
-|---|---|---|---|
-| Update write latency | at most 14 core cycles | 9 | bench workload, f04e5e4 |
-| Scanout latency | exactly 7 core cycles | 7 | bench workload, f04e5e4 |
-| MBIST, ten macros | within 42,000 cycles | 20,486 | bench mbist, f04e5e4 |
-| Burst rate | at most 2.6 cycles per word | 2.542 | bench workload, f04e5e4 |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 12 of 12 runs, 99.3% lines, 99.0% branches, mutants pass | run 6 sign-off, f04e5e4 |
-| Gate-level bench | all runs on both netlists | all twelve runs pass on the synthesized and the final netlist, from three random starts and from all ones | run 6 sign-off |
-| Setup at sign-off | no negative slack | -0.303 ns on 2 of 12,245 endpoints (func and mbist, slow) | run 6 |
-| Hold, recovery, removal at sign-off | no negative slack | met in func, mbist and shift at all three corners | run 6 |
-| Slew, capacitance, fanout | within the limits | no slew or fanout miss; 16 pins up to 345 fF against 300 fF (slow) | run 6 |
-| Clock trees | clock-pin slew 150 ps, port registers within the skew bound | met | run 6 |
-| Utilization | 52% | 50.6% placed, 51.8% final | run 6 |
-| Die | near square, sized by utilization or the west pad row | 3980 x 3980 um, by utilization | run 6 |
-| Cells | about 31,000 | 20,270 logic cells at synthesis | run 6 |
-| Equivalence, RTL match, crossings, structure | pass | pass | run 6 |
-| Routing, antenna | no overflow or violation; signals on Metal1 to Metal5 | no overflow, no violation, no port net above Metal5, no antenna violation | run 6 |
-| DRC with fill | clean | 15 TopVia2 markers at three supply-pad straps, fixed in the flow after the run and not yet run through the deck; run 4's layout, which had no pad straps, passed with fill and density | runs 6 and 4 |
-| LVS | clean | 24 of 24 items pass | run 6 |
-| Power | measured | 25.5 mW in the workload, 140.9 mW with all BIST engines running | run 6 |
-| Static IR drop | within 3% per rail | 0.19% in the workload, 0.66% with all BIST engines running | run 6 |
-| Supply current | within the DC limits | every segment, via and supply pad within its limit | run 6 |
-| Scan chains | six, within 5% | 834 to 835 flops, 12 lockup latches; shift simulation passes on the final netlist | run 6 |
-| Four-state run after reset | no unknown control output | pass on the final netlist | run 6 |
-| BIST-cell rule | no BIST cell at a macro's functional pins | pass for all ten macros | run 6 |
+Figures are from run 9 (RTL f04e5e4, flow 3ea42db, bench 41b6dca), whose record is `runs/r09_three_rounds.rst`, unless the row names another run.
+
+| Target | Specification | Result |
+|---|---|---|
+| Update write latency | at most 14 core cycles | 9 (bench workload) |
+| Scanout latency | exactly 7 core cycles | 7 (bench workload) |
+| MBIST, ten macros | within 42,000 cycles at 85 MHz | 20,486 on the RTL and on the final netlist |
+| Burst rate | at most 2.6 cycles per word | 2.542 |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs, 99.3% lines, 98.6% branches; 3 survivors, each equivalent at the ports (CI at 41b6dca) |
+| Gate-level bench | all runs on both netlists | 24 of 24 |
+| Setup, every mode | no negative slack | +0.624 ns (slow corner, func and mbist), +21.83 ns (shift) |
+| Hold, every mode | no negative slack | +0.261 ns slow, +0.146 ns typical, +0.066 ns fast (func and mbist); +0.066 ns fast (shift) |
+| Slew, capacitance, fanout | within Liberty's limits | no miss at any corner |
+| Clock trees | clock-pin slew within 150 ps, port registers near the mean | met; insertion at the slow corner: CLK 2.78 ns mean (spread 1.02 ns), LCLK 2.96 ns (1.22 ns), RCLK 1.72 ns (0.03 ns) |
+| Utilization | 52% | 50.6% placed, 51.8% final |
+| Die | near square, at most 3980 x 3980 um | 3980 x 3980 um, aspect 1.00, sized by utilization (3974 um) over the west pad row (3313 um) |
+| Cells | about 31,000; synthesis at most 61,500 | 21,944 at synthesis, 34,105 standard cells in the final layout besides fill |
+| Equivalence, RTL match, crossings, structure | pass | pass |
+| Routing, antenna | no open, short or antenna violation; signals on Metal1 to Metal5 | met |
+| DRC with seal ring and fill | no marker | no marker in the main and density decks (the kit's Pad.fR markers inside its own pads are noted by the command and not counted) |
+| LVS | clean | 24 of 24 items pass |
+| Power | measured | 25.1 mW in the update workload, 138.2 mW with all ten BIST engines running (typical corner; the SRAM power comes from its own typical Liberty, so both are estimates) |
+| Static IR drop | within 3% per rail, in update bursts and with all BIST engines running | 0.17% (VDD) and 0.19% (VSS) in the workload, 0.63% and 0.60% with all BIST engines running |
+| Supply current | within the DC limits | every strap, via and supply pad within its limit in both workloads; at most 34.6 mA in a supply pad of 1,040 or 1,200 mA |
+| Scan chains | six, within 5% of each other | 834 to 835 flops, 12 lockup latches; the shift simulation passes through all six on the final netlist |
+| Four-state run after reset | no unknown control output | pass on the final netlist |
+| BIST-cell rule | no BIST cell at a macro's functional pins | pass for all ten macros |
 
 Flat timing is the level's own timing, because the chip is one flat level.
 
+## Closed and open
+
+Closed by run 9, each at its cause (`runs/r07_placement_fence.rst` to `runs/r09_three_rounds.rst`): setup (link registers that synthesis had renamed were kept out of their fence), capacitance and hold (the rounds on the routed layout now judge the nets they leave unchanged by extraction and buffer the drivers that extraction puts over their limit, and a third round takes the last misses), antenna (repair and routing repeat until clean), DRC at the supply-pad straps, and three surviving mutants (new bench checks).
+
+Open:
+
+- One `make signoff` from an empty `build/` at the current commit has not been run; run 9 rebuilt only the stages after the clock round.
+- The clock spread among ordinary registers is above the review's 0.5 ns on CLK (1.02 ns at the slow corner) and LCLK (1.22 ns); the cause is in the run 9 record, and the flow's 2,883 hold buffers are its cost.
+- Release 1.0 (`signoff run --release`) waits for the clean rebuild.
+- Three mutants survive the bench; each is equivalent at the ports, for the reasons in the run 9 record.
+
+## Hand-off views
+
+`make views` writes these into `build/flow/views` from the final layout and the sign-off run that read it, and stops when an input is not the file that the sign-off run recorded; `make signoff` ends with it.
+
+| View | File | Make target |
+|---|---|---|
+| Layout with seal ring and fill | `lemongrass_tcon.gds` | `make views-gds` |
+| LEF abstract | `lemongrass_tcon.lef` | `make views-lef` |
+| Liberty, slow, typical and fast, each written with only its corner loaded | `lemongrass_tcon_<corner>.lib` | `make views-liberty` |
+| Netlist, and netlist with supply pins | `lemongrass_tcon.v`, `lemongrass_tcon.pg.v` | `make views-netlist` |
+| SPEF, three corners, as sign-off extracted it | `lemongrass_tcon_<corner>.spef` | `make views-spef` |
+| SDC of each mode | `lemongrass_tcon_func.sdc`, `lemongrass_tcon_mbist.sdc`, `lemongrass_tcon_shift.sdc` | `make views-sdc` |
+| Pad list in bond order | `pad_list.rst` | `make views-pads` |
+| Scan chain order | `scan_chains.txt` | `make views-scan` |
+
 ## Documents
 
-The documents are in `doc/`: the plan (Lemongrass-TCON plan), the interface (Lemongrass-TCON interface), the design review, the frame memory protocol models and the generated pad list in bond order.
-`runs/` holds the run table and a record of each run that decided something.
+The documents are in `doc/`: the plan (Lemongrass-TCON plan), the interface (Lemongrass-TCON interface), the scan and BIST description (Lemongrass-TCON scan and memory BIST), the integration notes, the design review, the frame memory protocol models and the generated pad list in bond order.
+`runs/` holds the run table, a record of each run that decided something and `runs/signoff.csv`, the figures that the sign-off run recorded.
 
 ## Tools
 
@@ -63,12 +93,14 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place`, `make cts`, `make route` | the flow to each stage, in `build/flow` (`FLOW_BUILD` names another folder) |
-| `make eco`, `make gds` | the clock and repair rounds on the routed layout, then the seal ring and metal fill |
-| `make signoff` | a clean rebuild to GDS, the whole sign-off run, the power and drop run with all BIST engines running, the supply-current check on both, and the project's own checks |
+| `make eco`, `make gds` | the three rounds on the routed layout (clock, repair, last repair), then the seal ring and metal fill |
+| `make signoff` | a clean rebuild to GDS, the whole sign-off run, the power and drop run with all BIST engines running, the supply-current check on both, the project's own checks and the hand-off views |
 | `make check-floorplan`, `make check-floorplan-final` | utilization, keep-outs, pin sides, macro orientation and routing layers, on the placed and on the final layout |
 | `make scan-check`, `make scan-sim`, `make xcheck` | chain lengths, the shift simulation through all six chains, and the four-state run after reset |
+| `make scan-table`, `make scan-table-check` | the chain table of the scan description, generated from the final layout, and its check against the layout |
 | `make pad-list`, `make bist-cell-check`, `make supply-current` | the pad list, the BIST-cell rule, and supply current against the DC limits |
-| `make clock-report` | skew, insertion delay and port-register spread per clock |
+| `make clock-report`, `make area-growth` | insertion delay and spread per clock, and the growth of cell count and area from synthesis by class |
+| `make views` | the hand-off views |
 | `make model` | the Murphi models, outside CI |
 
 Each check of the project's own has a `-bad` target that runs it on a bad input and passes only when the check fails.
