@@ -2,12 +2,18 @@
 Lemongrass-TCON integration notes
 =================================
 
-Lemongrass-TCON is delivered as a complete IHP SG13G2 die of 3980 x 3980 um (run 6) with 73 pads, seal ring and metal fill.
+Lemongrass-TCON is delivered as a complete IHP SG13G2 die of 3980 x 3980 um (run 9) with 73 pads, seal ring and metal fill.
 On the board it sits between an eDP receiver PHY on the west side and the connector of a 320x240 RGB565 panel on the east side.
 The behaviour at the pins and registers is specified in Lemongrass-TCON interface, and the pads are numbered in bond order in Pad list.
 
-The design is not signed off.
-The last whole sign-off run, run 6 (RTL f04e5e4, flow 1c962a8), leaves setup at -0.303 ns on two internal endpoints, 16 pins above their capacitance limit and 15 DRC markers at three supply-pad straps.
+The layout described here is run 9 (RTL f04e5e4, flow 3ea42db, testbench 41b6dca).
+Run 9 is the flow database of run 8, a clean ``make signoff`` at commit 019b322, with the rounds on the routed layout rebuilt by ``make`` at commit 3ea42db.
+A clean rebuild at 3ea42db has not been run.
+The whole sign-off run of run 9 gives SIGNOFF PASS.
+Setup is met in all three modes with a worst slack of +0.624 ns, and hold with +0.066 ns.
+The run finds no capacitance, slew or fanout miss, no antenna violation and no DRC marker outside the kit's own pad cells, and LVS matches.
+The project's own checks also pass on this layout.
+The design counts as signed off only once ``make signoff`` from a clean checkout gives this result, so it is not signed off yet.
 Every figure below names the run that measured it, and a figure that no run has measured yet names the target or sign-off item that gives it.
 
 Hand-off views
@@ -108,16 +114,19 @@ Its figures rest on the power figures below and are estimates for the same reaso
      - Run
    * - Grid segments, vias and core supply pads, update workload and all BIST engines running
      - every one within its limit
-     - run 6
+     - run 9
    * - Current in each VDD pad, all BIST engines running
-     - 27 to 32 mA, limit 1,040 mA
-     - run 6
+     - 26 to 32 mA, limit 1,040 mA
+     - run 9
    * - Current in each VSS pad, all BIST engines running
-     - not yet measured (``make supply-current OUT=build/signoff/mbist_power``)
-     -
-   * - Current in each VDD and VSS pad, update workload
-     - not yet measured (``make supply-current OUT=build/signoff/full``)
-     -
+     - 28 to 35 mA, limit 1,200 mA
+     - run 9
+   * - Current in each VDD pad, update workload
+     - 2.7 to 5.5 mA, limit 1,040 mA
+     - run 9
+   * - Current in each VSS pad, update workload
+     - 3.0 to 5.7 mA, limit 1,200 mA
+     - run 9
    * - Current in the IOVDD and IOVSS pads
      - not analysed
      -
@@ -148,20 +157,20 @@ The three input clocks are asynchronous to each other, and PCLK leaves the chip 
      - south-west
      - 85 MHz (11.765 ns)
      - oscillator, running whenever the chip is out of reset
-     - not yet measured (``make clock-report``)
-     -
+     - 2.778 ns (registers 2.274 to 3.295 ns)
+     - run 9
    * - ``LCLK``
      - west
      - 90 MHz (11.111 ns)
      - forwarded by the PHY, may stop no sooner than 32 cycles after the last symbol
-     - not yet measured (``make clock-report``)
-     -
+     - 2.960 ns (registers 2.058 to 3.279 ns)
+     - run 9
    * - ``RCLK``
      - south-east
      - 10 MHz (100 ns)
      - shared with the PHY
-     - not yet measured (``make clock-report``)
-     -
+     - 1.722 ns (registers 1.709 to 1.739 ns)
+     - run 9
    * - ``PCLK``
      - east, output
      - 10.625 MHz (94.12 ns)
@@ -169,9 +178,12 @@ The three input clocks are asynchronous to each other, and PCLK leaves the chip 
      -
      -
 
+The insertion delays are the mean over each clock's registers, as ``make clock-report`` finds them on the final database with sign-off's extracted parasitics.
+The clock pins of the ten macros are reached at 2.823 ns on average, 0.289 ns ahead of the registers that capture their read data.
+
 ``LINK_SYM`` and ``LINK_LOCK`` must change 1.0 to 4.4 ns after the rising edge of LCLK at the pin.
 ``RING_IN`` may change up to 45 ns after a rising edge of RCLK, and ``RING_OUT`` and ``IRQ`` are valid from 45 ns before the next rising edge.
-In run 6 every hold, recovery and removal check is met in func, mbist and shift at all three corners, these inputs included.
+In run 9 every hold, recovery and removal check is met in func, mbist and shift at all three corners, these inputs included.
 
 PCLK and the east outputs
 -------------------------
@@ -191,13 +203,13 @@ The nominal margins follow from the CLK period (Lemongrass-TCON plan, PCLK and t
    * - Setup before the PCLK rise
      - 40 ns
      - 30.6 ns
-     - met, margin not yet measured (sign-off item ``slack``, setup in func at the slow corner)
-     - run 6
+     - 29.03 ns (``DE``, func at the slow corner)
+     - run 9
    * - Hold after the PCLK rise
      - 10 ns
      - 13.5 ns
-     - met, margin not yet measured (sign-off item ``slack``, output hold in func at the fast corner)
-     - run 6
+     - 12.65 ns (``PIX[10]``, func at the fast corner), 12.15 ns at the slow corner
+     - run 9
 
 Reset
 =====
@@ -226,13 +238,13 @@ Scan and memory BIST
 
 ``TEST_MODE`` and ``SCAN_EN`` must be held low on the board in operation.
 In scan test ``TEST_MODE`` is high, the tester shifts the six chains from ``LINK_SYM[5:0]`` to ``PIX[5:0]`` on CLK at 20 MHz (50 ns) with ``SCAN_EN`` high, and it holds LCLK and RCLK low.
-Run 6 has 834 or 835 flops on each chain and 12 lockup latches.
+Run 9 has 834 or 835 flops on each chain and 12 lockup latches.
 The macro contents are undefined after scan test, so a chip reset with ``TEST_MODE`` low and a whole-frame update must follow.
 The pin settings, the tester window and the chain table are given in Lemongrass-TCON scan and memory BIST, Scan.
 
 Memory BIST is started by a ring write of 1 to ``BIST_CTRL.START`` and tests all ten macros at once at 85 MHz.
 Its end sets ``BIST_STATUS.DONE`` and ``IRQ_STATUS.BIST_DONE``, and ``BIST_FAIL`` holds one bit for each macro that failed.
-The test takes 20,486 CLK cycles (testbench mbist run on the RTL of f04e5e4, and the final netlist in the gatesim item of run 6), and the frame is invalid afterwards.
+The test takes 20,486 CLK cycles (the testbench mbist run on the RTL of f04e5e4 and on the final netlist, in the bench and gatesim items of run 9), and the frame is invalid afterwards.
 The procedure and the ring frames are given in Lemongrass-TCON scan and memory BIST, Memory BIST.
 
 Power and static drop
@@ -250,13 +262,13 @@ The drop is static and is fed at the bond pads of the four VDD and four VSS pads
      - Static drop, worst core rail (estimate)
      - Run
    * - Update workload (testbench workload run)
-     - 25.5 mW
+     - 25.1 mW
      - 0.19% of 1.2 V
-     - run 6
+     - run 9
    * - All ten BIST engines running (mbist run, while every macro is on its BIST port)
-     - 140.9 mW
-     - 0.66% of 1.2 V
-     - run 6
+     - 138.2 mW
+     - 0.63% of 1.2 V
+     - run 9
 
 The specification's limit is a drop of 3% on each core rail in both workloads.
 
@@ -265,7 +277,7 @@ Checks not run
 
 The following have not been run:
 
-- the DRC deck on the supply-pad straps as changed after run 6 (commit 6ed61cf) to remove its 15 TopVia2 markers
+- a rebuild of the whole flow from a clean checkout at commit 3ea42db
 - the kit's extra DRC rules, which the sign-off configuration leaves out
 - current and drop in the IOVDD and IOVSS supplies
 - power and drop at the slow and fast corners, and dynamic drop

@@ -9,7 +9,7 @@ The core runs at 85 MHz, ten March C- engines test the memories, every flop is o
 
 The final layout of run 9 (RTL f04e5e4, flow 3ea42db, bench 41b6dca) gives **SIGNOFF PASS** at the level `lemongrass_tcon`: every check passed, in the func, mbist and shift modes at the slow, typical and fast corners, on the GDS with seal ring and metal fill, and every one of the project's own checks passes on the same layout.
 Run 9 is not yet one `make signoff` from an empty `build/`: its flow database and clock round come from such a run at commit 019b322 (run 8), and `make` rebuilt the two repair rounds, the GDS and the sign-off run at 3ea42db; no file that the earlier stages read changed between the two commits.
-The clean rebuild at the current commit is the next run, and no release has been made.
+The design counts as signed off only when one `make signoff` from a clean checkout gives that verdict, so it is not signed off yet; that clean rebuild at the current commit is the next run, and no release has been made.
 
 The RTL is frozen at commit f04e5e4; a change to it now needs a reason from a report, a review or a failing test.
 
