@@ -119,7 +119,7 @@ Clock trees
      - 0.030
 
 The ten macro clock pins arrive at 2.611 to 3.009 ns at the slow corner, 0.289 ns on average ahead of their capture registers, as planned.
-The spread among ordinary registers exceeds the review's 0.5 ns on CLK and LCLK at the slow and typical corners.
+The spread among ordinary registers exceeds the 0.5 ns that the report flags on CLK and LCLK at the slow and typical corners.
 Run 7's measurement of the tree gives the cause: CLK is built as two trees, one for the ungated registers and one for the eleven clock gates, joined at a single delay buffer, so that the registers behind the band gates come up to 0.5 ns after the ungated ones, and the east strip's branch of the ungated tree comes about 0.45 ns after its west half.
 The builder's own settings did not reduce it (run 7), so the fix must be at the tree itself, by moving each gate's clock input up the tree by its gated branch's delay; that has not been done, and the hold buffers of the flow (2,883) are the cost.
 

@@ -52,7 +52,7 @@ Closed by run 9, each at its cause (`runs/r07_placement_fence.rst` to `runs/r09_
 Open:
 
 - One `make signoff` from an empty `build/` at the current commit has not been run; run 9 rebuilt only the stages after the clock round.
-- The clock spread among ordinary registers is above the review's 0.5 ns on CLK (1.02 ns at the slow corner) and LCLK (1.22 ns); the cause is in the run 9 record, and the flow's 2,883 hold buffers are its cost.
+- The clock spread among ordinary registers is above the 0.5 ns that `make clock-report` flags on CLK (1.02 ns at the slow corner) and LCLK (1.22 ns); the cause is in the run 9 record, and the flow's 2,883 hold buffers are its cost.
 - Release 1.0 (`signoff run --release`) waits for the clean rebuild.
 - Three mutants survive the bench; each is equivalent at the ports, for the reasons in the run 9 record.
 
