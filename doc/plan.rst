@@ -670,10 +670,15 @@ Timing is repaired after resizing, after the clock tree and again at global rout
 The resizer leaves nets under case analysis alone, so TEST_MODE's case is lifted for the electrical repair (slew, capacitance and fanout) only, and the constraints are read again before any timing repair.
 The flow's constraints leave SCAN_EN free, so its net is buffered like any other, and only sign-off's func and mbist modes hold it at 0.
 
-The last stage is two rounds on the routed database (``make eco``), each reading the parasitics that sign-off extracts from the layout before it.
-The first round (flow variant ``eco1``) adds the clock buffers named under `Clock tree`_, and the second (``eco``) repairs slew, capacitance, setup and hold in the functional constraints, and hold again in the shift mode's constraints, in which all domains run on CLK.
+The last stage is three rounds on the routed database (``make eco``), each reading the parasitics that sign-off extracts from the layout before it.
+The first round (flow variant ``eco1``) adds the clock buffers named under `Clock tree`_.
+The second (``eco2``) repairs slew, capacitance, setup and hold in the functional constraints, and hold again in the shift mode's constraints, in which all domains run on CLK, with a 30% capacitance margin and a 0.15 ns hold margin.
+The third (``eco``) repeats the repair with the second round's parasitics and a 0.05 ns hold margin, so that it touches only what the second round's routing moved.
 The buffers come a round ahead of the repair because their own nets have no extracted parasitics in the round that adds them.
-Each round removes the fillers, places only the cells it adds, resizes or moves, routes only their nets again, repairs antennas on them and inserts the fillers again.
+
+The resizer judges every net it examines by its own placement estimate, which can be less than half of the extracted capacitance where a net runs past a macro column, and a resized load drops a net's extracted parasitics.
+Each repair round therefore reads the extracted parasitics back for every net whose pins it left unchanged, gives each driver that extraction still puts over its capacitance limit a buffer beside it, and repairs again.
+Each round removes the fillers, places only the cells it adds, resizes or moves, routes only their nets again, repeats antenna repair and routing until no net breaks the rule (at most three passes), and inserts the fillers again.
 The seal ring and metal fill are added to the GDS after the last round.
 The resizer does not repair clock-gating checks, so the enables of the band clock gates are closed by the electrical repair of their drivers.
 
