@@ -23,7 +23,7 @@ Figures are from run 9 (RTL f04e5e4, flow 3ea42db, bench 41b6dca), whose record 
 | Scanout latency | exactly 7 core cycles | 7 (bench workload) |
 | MBIST, ten macros | within 42,000 cycles at 85 MHz | 20,486 on the RTL and on the final netlist |
 | Burst rate | at most 2.6 cycles per word | 2.542 |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs, 99.3% lines, 98.6% branches; 3 survivors, each equivalent at the ports (CI at 41b6dca) |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs, 99.3% lines, 98.6% branches; 3 surviving mutants, each equivalent at the ports |
 | Gate-level bench | all runs on both netlists | 24 of 24 |
 | Setup, every mode | no negative slack | +0.624 ns (slow corner, func and mbist), +21.83 ns (shift) |
 | Hold, every mode | no negative slack | +0.261 ns slow, +0.146 ns typical, +0.066 ns fast (func and mbist); +0.066 ns fast (shift) |
