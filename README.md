@@ -47,7 +47,7 @@ Flat timing is the level's own timing, because the chip is one flat level.
 
 ## Closed and open
 
-Closed by run 9, each at its cause (`runs/r07_placement_fence.rst` to `runs/r09_three_rounds.rst`): setup (link registers that synthesis had renamed were kept out of their fence), capacitance and hold (the rounds on the routed layout now judge the nets they leave unchanged by extraction and buffer the drivers that extraction puts over their limit, and a third round takes the last misses), antenna (repair and routing repeat until clean), DRC at the supply-pad straps, and three surviving mutants (new bench checks).
+Closed by run 9, each at its cause (`runs/r07_placement_fence.rst` to `runs/r09_three_rounds.rst`): setup (link registers that synthesis had renamed were kept out of their fence), capacitance and hold (the rounds on the routed layout now judge the nets they leave unchanged by extraction and buffer the drivers that extraction puts over their limit, and a third round takes the last misses), antenna (repair and routing repeat until clean), DRC at the supply-pad straps, and three of the six mutants that had survived the bench (new bench checks).
 
 Open:
 
