@@ -76,6 +76,9 @@ with an empty pending list, and wrote ``runs/signoff.csv``.
 The mbist configuration (``signoff/lemongrass_tcon_mbist.toml``, power and ir) passed with 138.2 mW and 0.63% drop, and the supply-current check passed on both workloads (at most 34.6 mA in a supply pad, with all engines running).
 ``make views`` wrote all 15 views from this layout and this sign-off run.
 
+``signoff run signoff/lemongrass_tcon.toml -D flow=build/flow9 --release`` on the same build, at commit 4991333 and later (the same flow and bench), also ended in SIGNOFF PASS, with 30 checks passed and the record check holding the run's figures to ``runs/signoff.csv`` (21 of 21 items).
+It is not the release: the release run belongs on the clean build of the release commit.
+
 The capacitance misses are gone because the rounds now judge the nets they leave alone by extraction: on run 8's layout the second round buffered 14 drivers that the resizer's own estimate had passed, the third five more that the second round's routing had put over, and sign-off finds none.
 The hold miss at band 2's macro data pin is gone in the third round, which saw the pin with the second round's extracted parasitics and needed one hold buffer.
 The antenna repair needed three passes in the second round and one in the third.
