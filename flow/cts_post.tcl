@@ -54,6 +54,8 @@ foreach net [$block getNets] {
 }
 utl::info FLW 84 "$split buffers split clock nets over fanout 8."
 
+source $::env(FLOW_DIR)/clock_balance.tcl
+
 source $::env(FLOW_DIR)/repair_procs.tcl
 estimate_parasitics -placement
 repair_design_all 1
