@@ -657,6 +657,13 @@ Each starts at a ``clock_mux`` that selects CLK under TEST_MODE, so that all sca
 The tree builder places a buffer every 350 um along its trunks.
 At 100 um the register trees took 16 to 20 buffer levels from the pads and about 3.8 ns of insertion at the slow corner, which the input hold budgets could not absorb.
 The roots that the builder gives the small gated trees drive 16 buffers, so each such net is split into groups of eight after the tree is built.
+
+The builder balances each clock net alone: CLK gets one tree for its ungated registers and one for its clock gates, joined at a single buffer, and each gate adds a gated tree of its own below it.
+Without correction the registers behind the band and FIFO row gates came 0.3 to 0.6 ns after the ungated ones, and the east strip's branch about 0.35 ns after the west half, so that ``make clock-report`` on run 10's tree (slow corner, placement estimate) gives a spread of 1.04 ns among the ordinary registers of CLK and 1.41 ns among those of LCLK.
+The tree step therefore balances CLK and LCLK before timing repair (``flow/clock_balance.tcl``): each tree is walked from its pad with a budget equal to the 98th percentile of its registers' arrivals, a buffer or clock gate whose latest register is early by 0.10 ns or more gets a delay cell in front of its clock input, a register still early by 0.25 ns on its leaf net gets one of its own, and three passes, each timed again, take up what the cells' real delays left.
+In run 11 this took 304 cells (3,108 um2), and ``make clock-report`` gives a spread of 0.34 ns (CLK) and 0.28 ns (LCLK) after the tree at the slow corner with the placement estimate.
+Routing undoes part of it: with sign-off's parasitics the final layout spreads 0.72 ns (CLK) and 0.73 ns (LCLK) at the slow corner, against 1.02 and 1.22 ns without the step (run 10), because the routed gated trees come about 0.27 ns later than the estimate made them; balancing again in the first round on the routed layout, with sign-off's parasitics, is the next step and has not been done.
+RCLK's tree (0.04 ns) is left alone, and the macros, which hang on their band gates' outputs, move with their band, so their planned offset stays.
 The first round on the routed database buffers each clock mux's output beside the mux, because the mux2_2 drives the long net to its tree's root in 1.1 ns at the slow corner, buffers each macro's two clock pins after the band's clock gate, whose output otherwise slews past the macro's limit, and adds a buffer among the registers of a tree net that lie more than 400 um from its driver, because legalization can leave a leaf buffer far from part of its cluster.
 
 Implementation flow

@@ -3,18 +3,18 @@ lemongrass_tcon,bench_burst_cycles_per_word,2.542
 lemongrass_tcon,bench_mbist_cycles,20486
 lemongrass_tcon,bench_scanout_latency_cycles,7
 lemongrass_tcon,bench_update_latency_cycles,9
-lemongrass_tcon,cell_area_um2,659124
+lemongrass_tcon,cell_area_um2,660427
 lemongrass_tcon,core_area_um2,1.07707e+07
 lemongrass_tcon,die_area_um2,1.58404e+07
 lemongrass_tcon,die_aspect,1
 lemongrass_tcon,excepted_endpoints,1728
 lemongrass_tcon,exceptions,38
-lemongrass_tcon,hold_slack_ns,0.065537
+lemongrass_tcon,hold_slack_ns,0.042166
 lemongrass_tcon,max_delays_ns,11.1
 lemongrass_tcon,multicycles,13
 lemongrass_tcon,period_ns,11.765
-lemongrass_tcon,power_mw,25.1399
-lemongrass_tcon,setup_slack_ns,0.624238
+lemongrass_tcon,power_mw,25.865
+lemongrass_tcon,setup_slack_ns,0.74826
 lemongrass_tcon,synth_cells,21944
 lemongrass_tcon,timed_endpoints,50805
-lemongrass_tcon,wire_length_um,4.04823e+06
+lemongrass_tcon,wire_length_um,4.04416e+06

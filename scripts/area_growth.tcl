@@ -84,6 +84,7 @@ set labels {
   chain "lockup latches, their ties, chain-end muxes"
   tie "tie cells, one per constant pin"
   tree "clock tree buffers, dummy loads and clones"
+  balance "clock balancing delay cells"
   round_clock "clock buffers of the first routed round"
   flow_hold "hold buffers, flow repair"
   round_hold "hold buffers, routed round (func and shift)"
@@ -138,6 +139,7 @@ dict for {name entry} $final {
     switch -glob -- $name {
       scan_lockup_* - scan_tie_* - scan_out_mux_* {set class chain}
       clkbuf_* - clkload* - clkfan_* - clone_* {set class tree}
+      clock_balance_* {set class balance}
       clkmux_buffer_* - macro_clock_buffer_* - clock_far_buffer_* {set class round_clock}
       hold* {set class [expr {[dict get $first $name] in {eco1 eco2 eco} ? "round_hold" : "flow_hold"}]}
       wire* - fanout* - load_slew* - max_cap* - max_length* - extracted_cap_buffer_* {set class design}
