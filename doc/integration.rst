@@ -2,18 +2,16 @@
 Lemongrass-TCON integration notes
 =================================
 
-Lemongrass-TCON is delivered as a complete IHP SG13G2 die of 3980 x 3980 um (run 9) with 73 pads, seal ring and metal fill.
+Lemongrass-TCON is delivered as a complete IHP SG13G2 die of 3980 x 3980 um (run 11) with 73 pads, seal ring and metal fill.
 On the board it sits between an eDP receiver PHY on the west side and the connector of a 320x240 RGB565 panel on the east side.
 The behaviour at the pins and registers is specified in Lemongrass-TCON interface, and the pads are numbered in bond order in Pad list.
 
-The layout described here is run 9 (RTL f04e5e4, flow 3ea42db, testbench 41b6dca).
-Run 9 is the flow database of run 8, a clean ``make signoff`` at commit 019b322, with the rounds on the routed layout rebuilt by ``make`` at commit 3ea42db.
-A clean rebuild at 3ea42db has not been run.
-The whole sign-off run of run 9 gives SIGNOFF PASS.
-Setup is met in all three modes with a worst slack of +0.624 ns, and hold with +0.066 ns.
+The layout described here is run 11 (RTL f04e5e4, flow 6c73d98, testbench 41b6dca).
+Run 11 is a clean ``make signoff`` from a fresh clone at commit 6c73d98 with an empty build folder.
+Its whole sign-off run gives SIGNOFF PASS, with 29 checks passed and the frozen, rebuilt, levels, faults and record checks not applicable.
+Setup is met in all three modes with a worst slack of +0.748 ns, and hold with +0.042 ns.
 The run finds no capacitance, slew or fanout miss, no antenna violation and no DRC marker outside the kit's own pad cells, and LVS matches.
-The project's own checks also pass on this layout.
-The design counts as signed off only once ``make signoff`` from a clean checkout gives this result, so it is not signed off yet.
+The project's own checks also pass on this layout, so run 11 is the signed-off layout.
 Every figure below names the run that measured it, and a figure that no run has measured yet names the target or sign-off item that gives it.
 
 Hand-off views
@@ -114,19 +112,19 @@ Its figures rest on the power figures below and are estimates for the same reaso
      - Run
    * - Grid segments, vias and core supply pads, update workload and all BIST engines running
      - every one within its limit
-     - run 9
+     - run 11
    * - Current in each VDD pad, all BIST engines running
      - 26 to 32 mA, limit 1,040 mA
-     - run 9
+     - run 11
    * - Current in each VSS pad, all BIST engines running
      - 28 to 35 mA, limit 1,200 mA
-     - run 9
+     - run 11
    * - Current in each VDD pad, update workload
-     - 2.7 to 5.5 mA, limit 1,040 mA
-     - run 9
+     - 2.8 to 5.7 mA, limit 1,040 mA
+     - run 11
    * - Current in each VSS pad, update workload
-     - 3.0 to 5.7 mA, limit 1,200 mA
-     - run 9
+     - 3.1 to 5.9 mA, limit 1,200 mA
+     - run 11
    * - Current in the IOVDD and IOVSS pads
      - not analysed
      -
@@ -157,20 +155,20 @@ The three input clocks are asynchronous to each other, and PCLK leaves the chip 
      - south-west
      - 85 MHz (11.765 ns)
      - oscillator, running whenever the chip is out of reset
-     - 2.778 ns (registers 2.274 to 3.295 ns)
-     - run 9
+     - 3.384 ns (registers 3.007 to 3.729 ns)
+     - run 11
    * - ``LCLK``
      - west
      - 90 MHz (11.111 ns)
      - forwarded by the PHY, may stop no sooner than 32 cycles after the last symbol
-     - 2.960 ns (registers 2.058 to 3.279 ns)
-     - run 9
+     - 3.022 ns (registers 2.908 to 3.636 ns)
+     - run 11
    * - ``RCLK``
      - south-east
      - 10 MHz (100 ns)
      - shared with the PHY
-     - 1.722 ns (registers 1.709 to 1.739 ns)
-     - run 9
+     - 1.723 ns (registers 1.709 to 1.734 ns)
+     - run 11
    * - ``PCLK``
      - east, output
      - 10.625 MHz (94.12 ns)
@@ -179,11 +177,14 @@ The three input clocks are asynchronous to each other, and PCLK leaves the chip 
      -
 
 The insertion delays are the mean over each clock's registers, as ``make clock-report`` finds them on the final database with sign-off's extracted parasitics.
-The clock pins of the ten macros are reached at 2.823 ns on average, 0.289 ns ahead of the registers that capture their read data.
+The clock tree step puts delay cells in front of the early branches of the CLK and LCLK trees to balance their registers (Lemongrass-TCON plan, Clock tree), so the mean insertion of CLK is 0.61 ns and that of LCLK 0.06 ns longer than in run 9.
+``make clock-report`` flags the register spread of CLK (0.722 ns) and LCLK (0.729 ns) at the slow corner as above its 0.5 ns target, although every register path meets setup and hold at sign-off.
+The clock pins of the ten macros are reached at 3.269 ns on average, 0.287 ns ahead of the registers that capture their read data.
 
 ``LINK_SYM`` and ``LINK_LOCK`` must change 1.0 to 4.4 ns after the rising edge of LCLK at the pin.
 ``RING_IN`` may change up to 45 ns after a rising edge of RCLK, and ``RING_OUT`` and ``IRQ`` are valid from 45 ns before the next rising edge.
-In run 9 every hold, recovery and removal check is met in func, mbist and shift at all three corners, these inputs included.
+In run 11 every hold, recovery and removal check is met in func, mbist and shift at all three corners, these inputs included.
+At the slow corner the registers that capture ``LINK_SYM`` and ``LINK_LOCK`` lie within 0.034 ns of the mean insertion of LCLK (0.255 ns in run 9), and the worst hold slack of these inputs is +0.283 ns (+0.275 ns in run 9).
 
 PCLK and the east outputs
 -------------------------
@@ -203,13 +204,13 @@ The nominal margins follow from the CLK period (Lemongrass-TCON plan, PCLK and t
    * - Setup before the PCLK rise
      - 40 ns
      - 30.6 ns
-     - 29.03 ns (``DE``, func at the slow corner)
-     - run 9
+     - 28.77 ns (``DE``, func at the slow corner)
+     - run 11
    * - Hold after the PCLK rise
      - 10 ns
      - 13.5 ns
-     - 12.65 ns (``PIX[10]``, func at the fast corner), 12.15 ns at the slow corner
-     - run 9
+     - 12.73 ns (``PIX[7]``, func at the fast corner), 12.29 ns at the slow corner
+     - run 11
 
 Reset
 =====
@@ -238,13 +239,13 @@ Scan and memory BIST
 
 ``TEST_MODE`` and ``SCAN_EN`` must be held low on the board in operation.
 In scan test ``TEST_MODE`` is high, the tester shifts the six chains from ``LINK_SYM[5:0]`` to ``PIX[5:0]`` on CLK at 20 MHz (50 ns) with ``SCAN_EN`` high, and it holds LCLK and RCLK low.
-Run 9 has 834 or 835 flops on each chain and 12 lockup latches.
+Run 11 has 834 or 835 flops on each chain and 12 lockup latches.
 The macro contents are undefined after scan test, so a chip reset with ``TEST_MODE`` low and a whole-frame update must follow.
 The pin settings, the tester window and the chain table are given in Lemongrass-TCON scan and memory BIST, Scan.
 
 Memory BIST is started by a ring write of 1 to ``BIST_CTRL.START`` and tests all ten macros at once at 85 MHz.
 Its end sets ``BIST_STATUS.DONE`` and ``IRQ_STATUS.BIST_DONE``, and ``BIST_FAIL`` holds one bit for each macro that failed.
-The test takes 20,486 CLK cycles (the testbench mbist run on the RTL of f04e5e4 and on the final netlist, in the bench and gatesim items of run 9), and the frame is invalid afterwards.
+The test takes 20,486 CLK cycles (the testbench mbist run on the RTL of f04e5e4 and on the final netlist, in the bench and gatesim items of run 11), and the frame is invalid afterwards.
 The procedure and the ring frames are given in Lemongrass-TCON scan and memory BIST, Memory BIST.
 
 Power and static drop
@@ -262,13 +263,13 @@ The drop is static and is fed at the bond pads of the four VDD and four VSS pads
      - Static drop, worst core rail (estimate)
      - Run
    * - Update workload (testbench workload run)
-     - 25.1 mW
-     - 0.19% of 1.2 V
-     - run 9
+     - 25.9 mW
+     - 0.23% of 1.2 V
+     - run 11
    * - All ten BIST engines running (mbist run, while every macro is on its BIST port)
-     - 138.2 mW
-     - 0.63% of 1.2 V
-     - run 9
+     - 138.9 mW
+     - 0.65% of 1.2 V
+     - run 11
 
 The specification's limit is a drop of 3% on each core rail in both workloads.
 
@@ -277,7 +278,6 @@ Checks not run
 
 The following have not been run:
 
-- a rebuild of the whole flow from a clean checkout at commit 3ea42db
 - the kit's extra DRC rules, which the sign-off configuration leaves out
 - current and drop in the IOVDD and IOVSS supplies
 - power and drop at the slow and fast corners, and dynamic drop

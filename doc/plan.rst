@@ -483,10 +483,10 @@ Size
 The planned size is about 31,000 cells after scan, clock tree and repair.
 The first synthesis gave 18,991 logic cells (buffers and ties excluded) with five engines, and each further engine adds about 110 cells, so ten engines come nearest to the planned size.
 With ten engines and the link side re-pipelined, synthesis gives 20,270 logic cells (run 3, and 21,887 cells with its ties and buffers).
-Scan, the clock trees, hold and design repair and the rounds on the routed layout bring the final layout to 34,105 standard cells besides fill, decap and tap cells (run 9), about 10% above the plan, and the standard-cell area grows 1.68 times from synthesis to 0.659 mm2.
+Scan, the clock trees, hold and design repair and the rounds on the routed layout bring the final layout to 34,293 standard cells besides fill, decap and tap cells (run 11), about 11% above the plan, and the standard-cell area grows 1.68 times from synthesis to 0.660 mm2.
 That is smaller than the plan's estimate of 0.85 mm2, and the die stays sized by utilization.
 
-.. list-table:: Growth from synthesis to the final layout (run 9, ``make area-growth``)
+.. list-table:: Growth from synthesis to the final layout (run 11, ``make area-growth``)
    :header-rows: 1
 
    * - Class
@@ -510,27 +510,30 @@ That is smaller than the plan's estimate of 0.85 mm2, and the die stays sized by
    * - clock tree buffers
      - 1,741
      - 65,248
+   * - delay cells that balance the clock trees
+     - 304
+     - 3,108
    * - clock buffers of the first round on the routed layout
      - 85
      - 3,856
    * - hold buffers of the flow
-     - 2,883
-     - 47,071
+     - 2,827
+     - 46,164
    * - hold buffers of the rounds on the routed layout (functional and shift)
-     - 376
-     - 6,169
+     - 328
+     - 5,356
    * - design repair buffers (slew, capacitance, fanout, long wires)
-     - 5,611
-     - 61,385
-   * - setup repair buffers and resized cells (175 changed)
-     - 21
-     - 889
+     - 5,607
+     - 61,365
+   * - setup repair buffers and resized cells (181 changed)
+     - 18
+     - 851
    * - antenna diodes
-     - 425
-     - 2,313
+     - 420
+     - 2,286
    * - final layout
-     - 34,105
-     - 659,124
+     - 34,293
+     - 660,427
 
 Refresh timing
 ==============

@@ -108,3 +108,23 @@ WNS and TNS are setup slack at the slow corner in func mode, hold is at the fast
      - no marker (main and density decks); LVS 24 of 24
      - 659,124
      - r09_three_rounds.rst
+   * - 10
+     - b27eb6c (RTL f04e5e4, bench 41b6dca)
+     - ``make signoff`` from a clean clone: SIGNOFF PASS, equal to run 9 in every figure
+     - +0.624 (sign-off)
+     - 0
+     - +0.066 (fast)
+     - 0
+     - no marker (main and density decks); LVS 24 of 24
+     - 659,124
+     - r11_clean_closure.rst
+   * - 11
+     - 6c73d98 (RTL f04e5e4, bench 41b6dca), with the clock trees balanced
+     - ``make signoff`` from a clean clone: SIGNOFF PASS; the release build
+     - +0.748 (sign-off)
+     - 0
+     - +0.042 (fast)
+     - 0
+     - no marker (main and density decks); LVS 24 of 24
+     - 660,427
+     - r11_clean_closure.rst
