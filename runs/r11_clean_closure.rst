@@ -36,8 +36,19 @@ The whole sign-off run of run 11 (``signoff run signoff/lemongrass_tcon.toml -D 
 with an empty pending list, and ``runs/signoff.csv`` is the file it wrote.
 Run 10's run ended in the same verdict with the same 29 checks.
 
-In ``make signoff`` at 6c73d98 the mbist configuration ran power and ir only (``--only power,ir``), which passed (138.9 mW, 0.65% drop) but is a partial verdict.
-The target now runs the whole mbist configuration with ``--record``, and ``make signoff-mbist`` with that target was run on run 11's build; its result is given under Release.
+In ``make signoff`` at 6c73d98 the mbist configuration ran power and ir only (``--only power,ir``), which passed (138.9 mW, 0.65% drop) but gives a partial verdict.
+``make signoff-mbist`` now runs the whole mbist configuration with ``--record``, and it was run so on run 11's build (``SIGNOFF_MBIST_OUT=build/signoff/mbist_full``), alone in its clone, after ``make signoff`` had finished:
+
+.. code-block:: text
+
+   PASS  lvs          24 of 24 items passed, 2639 s
+   PASS  drc          3 of 3 items passed, 3043 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lemongrass_tcon-mbist: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   supply current: every segment, via and supply pad of VDD, VSS is within its DC limit
+
+Its figures are the ``lemongrass_tcon-mbist`` rows of ``runs/signoff.csv``.
+Both configurations therefore give SIGNOFF PASS on run 11's build, the main one inside ``make signoff`` and the mbist one by the same target one commit later, on the same build.
 
 Classes closed since run 6
 ==========================
