@@ -48,7 +48,7 @@ In ``make signoff`` at 6c73d98 the mbist configuration ran power and ir only (``
    supply current: every segment, via and supply pad of VDD, VSS is within its DC limit
 
 Its figures are the ``lemongrass_tcon-mbist`` rows of ``runs/signoff.csv``.
-Both configurations therefore give SIGNOFF PASS on run 11's build, the main one inside ``make signoff`` and the mbist one by the same target one commit later, on the same build.
+Both configurations therefore give SIGNOFF PASS on run 11's build, the main one inside ``make signoff`` and the mbist one by the whole-configuration target of commit 7352cfa on the same build.
 
 Classes closed since run 6
 ==========================
@@ -181,7 +181,8 @@ The SRAM power comes from the macro's typical Liberty only, so the power and dro
 Release
 =======
 
-Pending: the release run on run 11's build and the whole mbist configuration.
+The whole mbist configuration passed on run 11's build (above).
+The release run waits for run 12, a clean ``make signoff`` of commit 7352cfa with run 11's design, constraints and flow, since run 11's build was not kept.
 
 Not done and weaknesses
 =======================

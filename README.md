@@ -5,17 +5,16 @@ An eDP receiver PHY on the west side delivers three link symbols per 90 MHz LCLK
 The chip writes the update rectangles it receives into its frame memory and refreshes the panel on the east side by itself at 30 to 100 Hz, so the source can put the link to sleep.
 The core runs at 85 MHz, ten March C- engines test the memories, every flop is on one of six scan chains, and a 10 MHz register ring configures the chip.
 
-<img src="runs/images/r09_routed.png" width="320" alt="Final layout, run 9">
+<img src="runs/images/r11_routed.png" width="320" alt="Final layout, run 11">
 
-The final layout of run 9 (RTL f04e5e4, flow 3ea42db, bench 41b6dca) gives **SIGNOFF PASS** at the level `lemongrass_tcon`: every check passed, in the func, mbist and shift modes at the slow, typical and fast corners, on the GDS with seal ring and metal fill, and every one of the project's own checks passes on the same layout.
-Run 9 is not yet one `make signoff` from an empty `build/`: its flow database and clock round come from such a run at commit 019b322 (run 8), and `make` rebuilt the two repair rounds, the GDS and the sign-off run at 3ea42db; no file that the earlier stages read changed between the two commits.
-The design counts as signed off only when one `make signoff` from a clean checkout gives that verdict, so it is not signed off yet; that clean rebuild at the current commit is the next run, and no release has been made.
+Run 11, one `make signoff` from a clean clone with an empty `build/` at commit 6c73d98 (RTL f04e5e4, testbench 41b6dca), gives **SIGNOFF PASS** at the level `lemongrass_tcon`: every check passed, in the func, mbist and shift modes at the slow, typical and fast corners, on the GDS with seal ring and metal fill, and every one of the project's own checks passes on the same layout.
+The design is signed off; release 1.0 waits for its release run (see Release 1.0 below).
 
 The RTL is frozen at commit f04e5e4; a change to it now needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from run 9 (RTL f04e5e4, flow 3ea42db, bench 41b6dca), whose record is `runs/r09_three_rounds.rst`, unless the row names another run.
+Figures are from run 11 (commit 6c73d98, RTL f04e5e4, testbench 41b6dca), whose record is `runs/r11_clean_closure.rst`, unless the row names another run.
 
 | Target | Specification | Result |
 |---|---|---|
@@ -23,22 +22,22 @@ Figures are from run 9 (RTL f04e5e4, flow 3ea42db, bench 41b6dca), whose record 
 | Scanout latency | exactly 7 core cycles | 7 (bench workload) |
 | MBIST, ten macros | within 42,000 cycles at 85 MHz | 20,486 on the RTL and on the final netlist |
 | Burst rate | at most 2.6 cycles per word | 2.542 |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs, 99.3% lines, 98.6% branches; 3 surviving mutants, each equivalent at the ports |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs, 99.3% lines, 98.6% branches; 90% and 100% of mutants killed, 3 survivors, each equivalent at the ports |
 | Gate-level bench | all runs on both netlists | 24 of 24 |
-| Setup, every mode | no negative slack | +0.624 ns (slow corner, func and mbist), +21.83 ns (shift) |
-| Hold, every mode | no negative slack | +0.261 ns slow, +0.146 ns typical, +0.066 ns fast (func and mbist); +0.066 ns fast (shift) |
+| Setup, every mode | no negative slack | +0.748 ns (slow corner, func and mbist), +22.10 ns (shift) |
+| Hold, every mode | no negative slack | +0.104 ns slow, +0.057 ns typical, +0.042 ns fast (func and mbist); +0.042 ns fast (shift) |
 | Slew, capacitance, fanout | within Liberty's limits | no miss at any corner |
-| Clock trees | clock-pin slew within 150 ps, port registers near the mean | met; insertion at the slow corner: CLK 2.78 ns mean (spread 1.02 ns), LCLK 2.96 ns (1.22 ns), RCLK 1.72 ns (0.03 ns) |
+| Clock trees | clock-pin slew within 150 ps, port registers near the mean | met, with the worst clock-pin slew 75 ps at the typical corner; mean insertion at the slow corner CLK 3.38 ns (spread 0.72 ns), LCLK 3.02 ns (0.73 ns), RCLK 1.72 ns (0.03 ns) |
 | Utilization | 52% | 50.6% placed, 51.8% final |
 | Die | near square, at most 3980 x 3980 um | 3980 x 3980 um, aspect 1.00, sized by utilization (3974 um) over the west pad row (3313 um) |
-| Cells | about 31,000; synthesis at most 61,500 | 21,944 at synthesis, 34,105 standard cells in the final layout besides fill |
+| Cells | about 31,000; synthesis at most 61,500 | 21,944 at synthesis, 34,293 standard cells in the final layout besides fill |
 | Equivalence, RTL match, crossings, structure | pass | pass |
 | Routing, antenna | no open, short or antenna violation; signals on Metal1 to Metal5 | met |
 | DRC with seal ring and fill | no marker | no marker in the main and density decks (the kit's Pad.fR markers inside its own pads are noted by the command and not counted) |
 | LVS | clean | 24 of 24 items pass |
-| Power | measured | 25.1 mW in the update workload, 138.2 mW with all ten BIST engines running (typical corner; the SRAM power comes from its own typical Liberty, so both are estimates) |
-| Static IR drop | within 3% per rail, in update bursts and with all BIST engines running | 0.17% (VDD) and 0.19% (VSS) in the workload, 0.63% and 0.60% with all BIST engines running |
-| Supply current | within the DC limits | every strap, via and supply pad within its limit in both workloads; at most 34.6 mA in a supply pad of 1,040 or 1,200 mA |
+| Power | measured | 25.9 mW in the update workload, 138.9 mW with all ten BIST engines running (typical corner; the SRAM power comes from its own typical Liberty, so both are estimates) |
+| Static IR drop | within 3% per rail, in update bursts and with all BIST engines running | 0.16% (VDD) and 0.23% (VSS) in the workload, 0.63% and 0.65% with all BIST engines running |
+| Supply current | within the DC limits | every strap, via and supply pad within its limit in both workloads; at most 34.7 mA in a supply pad of 1,040 or 1,200 mA |
 | Scan chains | six, within 5% of each other | 834 to 835 flops, 12 lockup latches; the shift simulation passes through all six on the final netlist |
 | Four-state run after reset | no unknown control output | pass on the final netlist |
 | BIST-cell rule | no BIST cell at a macro's functional pins | pass for all ten macros |
@@ -47,14 +46,20 @@ Flat timing is the level's own timing, because the chip is one flat level.
 
 ## Closed and open
 
-Closed by run 9, each at its cause (`runs/r07_placement_fence.rst` to `runs/r09_three_rounds.rst`): setup (link registers that synthesis had renamed were kept out of their fence), capacitance and hold (the rounds on the routed layout now judge the nets they leave unchanged by extraction and buffer the drivers that extraction puts over their limit, and a third round takes the last misses), antenna (repair and routing repeat until clean), DRC at the supply-pad straps, and three of the six mutants that had survived the bench (new bench checks).
+Closed, each at its cause (`runs/r07_placement_fence.rst` to `runs/r11_clean_closure.rst`): setup (link registers that synthesis had renamed were kept out of their fence), capacitance and hold (the rounds on the routed layout judge the nets they leave unchanged by extraction, buffer the drivers that extraction puts over their limit, and a third round takes the last misses), antenna (repair and routing repeat until clean), DRC at the supply-pad straps, three of the six mutants that had survived the bench (new bench checks), and one `make signoff` from an empty `build/` (runs 10 and 11).
+The clock trees are balanced with delay cells after the tree is built, which cut the spread among ordinary registers at the slow corner from 1.02 to 0.72 ns on CLK and from 1.22 to 0.73 ns on LCLK (run 10 against run 11).
 
 Open:
 
-- One `make signoff` from an empty `build/` at the current commit has not been run; run 9 rebuilt only the stages after the clock round.
-- The clock spread among ordinary registers is above the 0.5 ns that `make clock-report` flags on CLK (1.02 ns at the slow corner) and LCLK (1.22 ns); the cause is in the run 9 record, and the flow's 2,883 hold buffers are its cost.
-- Release 1.0 (`signoff run --release`) waits for the clean rebuild.
+- The clock spread among ordinary registers is still above the 0.5 ns that `make clock-report` flags, at the slow corner only (0.72 ns on CLK, 0.73 ns on LCLK), because the routed gated trees come about 0.27 ns later than the placement estimate that the balancing used; balancing again with sign-off's parasitics in the first round on the routed layout has not been done.
 - Three mutants survive the bench; each is equivalent at the ports, for the reasons in the run 9 record.
+- The SRAM has only a typical power view, so the power and drop figures are estimates; IOVDD and IOVSS are not analysed for drop; the command leaves the kit's extra DRC rules out for a design of this size.
+
+## Release 1.0
+
+Release 1.0 is not made yet.
+Its release run (`signoff run signoff/lemongrass_tcon.toml --release`, every check and the release bars, with nothing open) is to run on run 12, a clean `make signoff` of commit 7352cfa, whose design, constraints and flow are those of run 11.
+On run 11's build the whole mbist configuration gives SIGNOFF PASS as well (`runs/r11_clean_closure.rst`).
 
 ## Hand-off views
 
@@ -94,7 +99,7 @@ Other targets:
 |---|---|
 | `make place`, `make cts`, `make route` | the flow to each stage, in `build/flow` (`FLOW_BUILD` names another folder) |
 | `make eco`, `make gds` | the three rounds on the routed layout (clock, repair, last repair), then the seal ring and metal fill |
-| `make signoff` | a clean rebuild to GDS, the whole sign-off run, the power and drop run with all BIST engines running, the supply-current check on both, the project's own checks and the hand-off views |
+| `make signoff` | a clean rebuild to GDS, the whole sign-off run, the whole sign-off run of the mbist configuration (all BIST engines running in the power and drop workload), the supply-current check on both, the project's own checks and the hand-off views |
 | `make check-floorplan`, `make check-floorplan-final` | utilization, keep-outs, pin sides, macro orientation and routing layers, on the placed and on the final layout |
 | `make scan-check`, `make scan-sim`, `make xcheck` | chain lengths, the shift simulation through all six chains, and the four-state run after reset |
 | `make scan-table`, `make scan-table-check` | the chain table of the scan description, generated from the final layout, and its check against the layout |
