@@ -120,7 +120,7 @@ WNS and TNS are setup slack at the slow corner in func mode, hold is at the fast
      - r11_clean_closure.rst
    * - 11
      - 6c73d98 (RTL f04e5e4, bench 41b6dca), with the clock trees balanced
-     - ``make signoff`` from a clean clone: SIGNOFF PASS; the release build
+     - ``make signoff`` from a clean clone: SIGNOFF PASS; the signed-off layout
      - +0.748 (sign-off)
      - 0
      - +0.042 (fast)
@@ -128,3 +128,13 @@ WNS and TNS are setup slack at the slow corner in func mode, hold is at the fast
      - no marker (main and density decks); LVS 24 of 24
      - 660,427
      - r11_clean_closure.rst
+   * - 12
+     - 7352cfa (the flow of 6c73d98)
+     - ``make signoff`` from a clean clone: SIGNOFF PASS, equal to run 11 in every recorded figure; the build of the release run
+     - +0.748 (sign-off)
+     - 0
+     - +0.042 (fast)
+     - 0
+     - no marker (main and density decks); LVS 24 of 24
+     - 660,427
+     - r12_release.rst

@@ -10,7 +10,7 @@ Both took about three hours to the last view.
 Run 10 reproduces run 9 exactly: its ``runs/signoff.csv`` is identical to run 9's, every slack is the same to the picosecond, and so are the counts that were compared in the flow's logs (hold and repair buffers and rerouted nets of each round).
 That confirms that run 9, whose early stages came from run 8, stands for a clean build of its commit.
 
-Run 11 is the signed-off layout and the build of the release.
+Run 11 is the signed-off layout; run 12 (``r12_release.rst``) rebuilt it for the release run.
 
 .. image:: images/r11_routed.png
    :width: 480
@@ -182,7 +182,7 @@ Release
 =======
 
 The whole mbist configuration passed on run 11's build (above).
-The release run waits for run 12, a clean ``make signoff`` of commit 7352cfa with run 11's design, constraints and flow, since run 11's build was not kept.
+The release run waits for run 12, a clean ``make signoff`` of commit 7352cfa with run 11's design, constraints and flow, since run 11's build was not kept (``r12_release.rst``).
 
 Not done and weaknesses
 =======================

@@ -51,15 +51,15 @@ The clock trees are balanced with delay cells after the tree is built, which cut
 
 Open:
 
-- The clock spread among ordinary registers is still above the 0.5 ns that `make clock-report` flags, at the slow corner only (0.72 ns on CLK, 0.73 ns on LCLK), because the routed gated trees come about 0.27 ns later than the placement estimate that the balancing used; balancing again with sign-off's parasitics in the first round on the routed layout has not been done.
+- The clock spread among ordinary registers is still above the 0.5 ns that `make clock-report` flags, at the slow corner only (0.72 ns on CLK, 0.73 ns on LCLK), because the routed gated trees come about 0.27 ns later than the placement estimate that the balancing used; balancing again inside the first round on the routed layout was tried on run 12 and did not close it (CLK 0.68 to 0.64 ns, LCLK 0.76 to 0.55 ns after that round, with 590 more delay cells), for the reasons in `runs/r12_release.rst`, and is not in the flow.
 - Three mutants survive the bench; each is equivalent at the ports, for the reasons in the run 9 record.
 - The SRAM has only a typical power view, so the power and drop figures are estimates; IOVDD and IOVSS are not analysed for drop; the command leaves the kit's extra DRC rules out for a design of this size.
 
 ## Release 1.0
 
 Release 1.0 is not made yet.
-Its release run (`signoff run signoff/lemongrass_tcon.toml --release`, every check and the release bars, with nothing open) is to run on run 12, a clean `make signoff` of commit 7352cfa, whose design, constraints and flow are those of run 11.
-On run 11's build the whole mbist configuration gives SIGNOFF PASS as well (`runs/r11_clean_closure.rst`).
+Run 12, a clean `make signoff` of commit 7352cfa (run 11's design, constraints and flow), gave SIGNOFF PASS with every recorded figure equal to run 11's, and its release run (`signoff run signoff/lemongrass_tcon.toml --release`, every check and the release bars, with nothing open) has not reported yet (`runs/r12_release.rst`).
+The whole mbist configuration gives SIGNOFF PASS on run 11's build (`runs/r11_clean_closure.rst`); in run 12 it was stopped to leave the machine to the release run.
 
 ## Hand-off views
 
