@@ -50,7 +50,22 @@ The clock report passed and flagged the same slow-corner spreads as run 11: CLK 
 Release
 =======
 
-The release run (``signoff run signoff/lemongrass_tcon.toml --release -D flow=build/flow -j 8 --out build/signoff/release``) was started at 15:54 on run 12's build, and its result is not in this commit.
+The release run, ``signoff run signoff/lemongrass_tcon.toml --release -D flow=build/flow -j 8 --out build/signoff/release`` in the clone of 7352cfa on run 12's build, from 15:54 to 17:48, ended with
+
+.. code-block:: text
+
+   PASS  lvs          24 of 24 items passed, 4701 s
+   PASS  drc          3 of 3 items passed, 6551 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: not counted: 916 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS lemongrass_tcon: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with an empty pending list: every check passed, and the record check found run 12's figures within its bounds of the committed ``runs/signoff.csv``.
+This is release 1.0: the design, constraints and flow of commit 7352cfa (those of 6c73d98), built by run 12.
 
 Clock spread: a balancing round on the routed layout
 =====================================================

@@ -8,7 +8,7 @@ The core runs at 85 MHz, ten March C- engines test the memories, every flop is o
 <img src="runs/images/r11_routed.png" width="320" alt="Final layout, run 11">
 
 Run 11, one `make signoff` from a clean clone with an empty `build/` at commit 6c73d98 (RTL f04e5e4, testbench 41b6dca), gives **SIGNOFF PASS** at the level `lemongrass_tcon`: every check passed, in the func, mbist and shift modes at the slow, typical and fast corners, on the GDS with seal ring and metal fill, and every one of the project's own checks passes on the same layout.
-The design is signed off; release 1.0 waits for its release run (see Release 1.0 below).
+The design is signed off, and release 1.0 has passed its release run (see Release 1.0 below).
 
 The RTL is frozen at commit f04e5e4; a change to it now needs a reason from a report, a review or a failing test.
 
@@ -57,9 +57,13 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is not made yet.
-Run 12, a clean `make signoff` of commit 7352cfa (run 11's design, constraints and flow), gave SIGNOFF PASS with every recorded figure equal to run 11's, and its release run (`signoff run signoff/lemongrass_tcon.toml --release`, every check and the release bars, with nothing open) has not reported yet (`runs/r12_release.rst`).
-The whole mbist configuration gives SIGNOFF PASS on run 11's build (`runs/r11_clean_closure.rst`); in run 12 it was stopped to leave the machine to the release run.
+Release 1.0 is commit 7352cfa (tag `v1.0`), whose design, constraints and flow are those of run 11 (commit 6c73d98), built from an empty `build/` by `make signoff` as run 12.
+Run 12 gave SIGNOFF PASS with every recorded figure equal to run 11's, and on its build the release run, `signoff run signoff/lemongrass_tcon.toml --release -D flow=build/flow`, gave **SIGNOFF PASS lemongrass_tcon: 30 passed** (the release bars, with nothing open and the record check passing); its lines are in `runs/r12_release.rst`.
+The whole mbist configuration gives SIGNOFF PASS on run 11's build (`runs/r11_clean_closure.rst`); in run 12 it was stopped to leave the machine to the release run, so it was not run on run 12's build.
+
+The requirements' closing condition is met: the chip signs off in the func, mbist and shift modes at the slow, typical and fast corners, the BIST simulation of the mbist run passes on the final netlist (20,486 cycles at 85 MHz, in sign-off's gate-level bench), and the shift simulation passes through all six chains on the final netlist (run 12).
+
+Open in release 1.0: the clock spread among ordinary registers above 0.5 ns at the slow corner, the three mutants that are equivalent at the ports, power and drop figures that rest on the SRAM's typical-only power view, IOVDD and IOVSS not analysed for drop, and the kit's extra DRC rules, which the command does not run at this size (see Closed and open).
 
 ## Hand-off views
 
