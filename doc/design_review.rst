@@ -195,3 +195,40 @@ The changes to the scan tester's timing, the signal ports, the power grid, the c
      - minor
      - Each round already removes the fillers, repairs antennas on the rerouted nets and inserts the fillers again, and the seal ring and metal fill follow the last round. The plan now states this order.
      - DRC and antenna checks at sign-off on the final layout, and the run record of the routed round with the count of added cells
+
+Review of the release 1.1 clock tree and scan order
+===================================================
+
+The changed Clock tree, Scan and Implementation flow sections were reviewed by reading the requirements and the changed plan and working cases through them at the slow and fast corners in func, mbist and shift.
+Hold between consecutive chain flops (on one gate, on different gates of one root, across the lockup latches and across the clock muxes), the moved synchronizer under its 11.1 ns bound, the balancing at the fast corner, the shared tie cells (fanout, distance, and the constant pins of flops, latches and macros in test mode) and the removal of the first routed round were worked and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR27
+     - The flow times the scan-enable pins of all 5,006 scan flops in the functional clocks with SCAN_EN free. Without an input delay they are unconstrained, and with the tester's 10 ns against CLK the pins of the LCLK and RCLK flops would either fall under the 11.1 ns crossing bound with about 1.1 ns left for the pad and the enable tree, or be timed between the nearest edges of 85 and 90 MHz, 0.65 ns.
+     - serious
+     - The flow's constraints already give SCAN_EN an input delay of 3.5 ns against CLK, and the crossing bounds cover its paths into the LCLK and RCLK registers, which leaves 7.6 ns for the pad and the tree. The plan now says so under Implementation flow.
+     - Setup at each repair stage of run 13, and shift-mode timing at sign-off
+   * - DR28
+     - The Clock tree section said that only CLK runs in mbist. The mbist run starts the engines with a ring write on RCLK, reads the results over the ring, keeps the panel timing on PCLK and sends an update burst on LCLK, so a mode built from that text would leave these paths untimed.
+     - minor
+     - The section now states that mbist runs the functional clocks with the band gates held open, as the Modes table gives.
+     - The mbist configuration at sign-off, which times all four clocks
+   * - DR29
+     - CI runs the flow through global placement and holds the placed design to the chain targets. If the chains were stitched only after that step, the placed database would have none and the chain check would fail on every landing.
+     - minor
+     - The chains are stitched inside the global placement step, right after the placer, so the placed database holds them. The plan now says so.
+     - CI's chain check on the placed database, and its failing case with one chain cut short
+   * - DR30
+     - Before the routed rounds the flow repairs hold in the functional constraints only, so hold paths that exist only in shift, such as a CLK register captured by an RCLK-root register through the clock mux, are first seen in the routed rounds. Their unshared clock insertion of 2 to 3.5 ns at the slow corner takes 0.2 to 0.35 ns of hold slack under the 5% OCV, more than the rounds' margins, and a comparison of parasitics alone would not show it.
+     - serious
+     - Hold is now also repaired in the shift constraints at the clock tree step. The margins are derived from one routed netlist timed with sign-off's constraints of each mode, OCV included, once with the stage's estimate and once with sign-off's extraction.
+     - Run 13's correlation of flow and sign-off hold slack in func and shift, and hold in every mode and corner at sign-off
+

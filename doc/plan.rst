@@ -647,27 +647,34 @@ Clock tree
 ==========
 
 CLK enters at the south-west pad and is carried to the middle of the core, where its tree starts, so that the four quadrants are reached over equal distances.
-The tree keeps the fanout limit of 8, so about 5,200 flops (estimate) need five levels below the root, because four levels reach only 8^4 = 4096 sinks.
+LCLK's tree stays in the west strip and RCLK's in the east strip.
+Each starts at a ``clock_mux`` that selects CLK under TEST_MODE, so that all scan flops shift on CLK.
+The two flops of the ring's descrambler-setting synchronizer (``u_reg_ring.u_descramble_sync``) are clocked by LCLK and are placed in the west strip with the rest of the link domain, so that no LCLK net leaves the west strip.
+The ring's register crosses to them under the 11.1 ns bound of the RCLK to LCLK crossing.
+In release 1.0 they sat in the east strip, and LCLK's root net ran from the west pad to the middle of the core to reach both muxes, which cost every LCLK register about 0.5 ns of insertion at the slow corner.
 
 Each band has a clock gate (``clock_gate``) that feeds the macro's ``A_CLK`` and ``A_BIST_CLK``, the band's per-macro input register and its DOUT capture register.
 It is open from the cycle in which a request for the band reaches the per-macro input register until the capture edge after the access, and throughout MBIST on the band.
-The macro clock pins are planned early against their capture flops, by a few hundred picoseconds, as described under `SRAM read timing`_.
-The link domain has a clock gate as well, and TEST_MODE drives the test enable of all gates.
+The FIFO's sixteen rows and its read side have gates of their own, and TEST_MODE drives the test enable of all gates.
+The macro clock pins are clocked early against their capture flops, by a few hundred picoseconds, as described under `SRAM read timing`_.
 
-LCLK's tree stays in the west strip and RCLK's in the east strip.
-Each starts at a ``clock_mux`` that selects CLK under TEST_MODE, so that all scan flops shift on CLK.
-
-The tree builder places a buffer every 350 um along its trunks.
+The tree keeps the cells' fanout limit of 8, with clusters of at most eight registers and a buffer every 350 um along the trunks.
 At 100 um the register trees took 16 to 20 buffer levels from the pads and about 3.8 ns of insertion at the slow corner, which the input hold budgets could not absorb.
-The roots that the builder gives the small gated trees drive 16 buffers, so each such net is split into groups of eight after the tree is built.
+By default the builder moves branch points off the macros. On run 12's placement that put the east strip's branch on the west edge of the east macro column and left its leaf buffers on nets of about 0.9 mm, 0.35 ns later than the west half, so the branch points are left where the tree puts them and legalization moves them (at most 24 um on that placement).
 
-The builder balances each clock net alone: CLK gets one tree for its ungated registers and one for its clock gates, joined at a single buffer, and each gate adds a gated tree of its own below it.
-Without correction the registers behind the band and FIFO row gates came 0.3 to 0.6 ns after the ungated ones, and the east strip's branch about 0.35 ns after the west half, so that ``make clock-report`` on run 10's tree (slow corner, placement estimate) gives a spread of 1.04 ns among the ordinary registers of CLK and 1.41 ns among those of LCLK.
-The tree step therefore balances CLK and LCLK before timing repair (``flow/clock_balance.tcl``): each tree is walked from its pad with a budget equal to the 98th percentile of its registers' arrivals, a buffer or clock gate whose latest register is early by 0.10 ns or more gets a delay cell in front of its clock input, a register still early by 0.25 ns on its leaf net gets one of its own, and three passes, each timed again, take up what the cells' real delays left.
-In run 11 this took 304 cells (3,108 um2), and ``make clock-report`` gives a spread of 0.34 ns (CLK) and 0.28 ns (LCLK) after the tree at the slow corner with the placement estimate.
-Routing undoes part of it: with sign-off's parasitics the final layout spreads 0.72 ns (CLK) and 0.73 ns (LCLK) at the slow corner, against 1.02 and 1.22 ns without the step (run 10), because the routed gated trees come about 0.27 ns later than the estimate made them; balancing again in the first round on the routed layout, with sign-off's parasitics, is the next step and has not been done.
-RCLK's tree (0.04 ns) is left alone, and the macros, which hang on their band gates' outputs, move with their band, so their planned offset stays.
-The first round on the routed database buffers each clock mux's output beside the mux, because the mux2_2 drives the long net to its tree's root in 1.1 ns at the slow corner, buffers each macro's two clock pins after the band's clock gate, whose output otherwise slews past the macro's limit, and adds a buffer among the registers of a tree net that lie more than 400 um from its driver, because legalization can leave a leaf buffer far from part of its cluster.
+The builder balances each clock net alone. CLK gets one tree for its ungated registers and one for its clock gates, joined at one buffer, and each gate adds a gated tree of its own below it.
+In release 1.0 three kinds of clock buffer were added only on the routed layout, after the tree had been balanced: a ``buf_16`` beside each clock mux, whose ``mux2_2`` drove the long net to its tree's root in 1.1 ns at the slow corner, a buffer for each macro's two clock pins after the band's gate, whose output otherwise slewed past the macro's limit, and a buffer among the registers of a tree net that lie more than 400 um from its driver.
+These are now added in the tree step, right after the builder, so that the tree that is balanced is the tree that is routed.
+
+Balancing then trims what the builder leaves (``flow/clock_balance.tcl``).
+Each tree of CLK and LCLK is walked from its pad with a budget equal to the 98th percentile of its registers' arrivals. A buffer or clock gate whose latest register is early by at least the node threshold gets a delay cell in front of its clock input, a register still early by 0.25 ns on its leaf net gets one of its own, and three passes, each timed again, take up what the cells' real delays left.
+RCLK's tree is left alone, and the macros, which hang on their band gates' outputs, move with their band, so their planned offset stays.
+The trim is held to at most 150 delay cells and a spread of at most 0.5 ns among the ordinary registers of each clock at every corner on the final layout, with sign-off's parasitics (``make clock-report``).
+That report also gives each clock's mean insertion and the number of buffer levels from its pad.
+
+The tree is built and balanced in the functional constraints, with TEST_MODE at 0.
+In shift mode every register is clocked from the CLK pad, the LCLK and RCLK trees through their muxes, so their registers come later than CLK's own by the mux and the part of CLK's tree ahead of it. Each chain crosses between roots only through a lockup latch (`Scan`_).
+The mbist mode runs the functional clocks with the band gates held open for the test, so the functional trees are the ones timed there too.
 
 Implementation flow
 ===================
@@ -676,15 +683,20 @@ The flow is OpenROAD-flow-scripts with the project's scripts at each stage.
 Synthesis uses ABC's area script, the floorplan and pad ring are derived from the cell area and the pad list, and the macros are placed by query.
 Scan flops replace the plain ones before the power grid, and the chains are stitched after global placement.
 
+The floorplan step gives every constant pin a tie cell of its own, most of them on the reset pins of the flops that have no reset (2,663 cells, 19,327 um2, in release 1.0).
+After global placement the pins of one kind in each 50 um square of the core share tie cells, at most eight pins a cell (the library's default fanout limit), and each kept cell is placed at the centre of its pins, so that no pin is more than about 70 um from its tie.
+
 Timing is repaired after resizing, after the clock tree and again at global route, with margins for the routed parasitics (slew and capacitance 20%, setup 0.2 ns, hold 0.15 ns).
+The hold margin of each stage is to be derived from the first routed build with the release 1.1 tree and scan order. One routed netlist is timed twice with sign-off's constraints of each mode, OCV included, once with the stage's own parasitic estimate and once with sign-off's extraction, and the margin covers the estimate's optimism at the endpoints near the limit (``scripts/hold_correlation.tcl``). Until those figures are written here, the flow keeps 0.15 ns.
 The resizer leaves nets under case analysis alone, so TEST_MODE's case is lifted for the electrical repair (slew, capacitance and fanout) only, and the constraints are read again before any timing repair.
 The flow's constraints leave SCAN_EN free, so its net is buffered like any other, and only sign-off's func and mbist modes hold it at 0.
+They give SCAN_EN an input delay of 3.5 ns against CLK, and the crossing bounds of 11.1 ns (`Modes and constraints`_) cover its paths into the LCLK and RCLK registers, so no scan-enable path is timed between the nearest edges of two functional clocks.
+After the tree, hold is repaired in the functional constraints and then in the shift constraints, in which all domains run on CLK, so that the hold paths between roots through the clock muxes are repaired with the rest and not first in the routed rounds.
 
-The last stage is three rounds on the routed database (``make eco``), each reading the parasitics that sign-off extracts from the layout before it.
-The first round (flow variant ``eco1``) adds the clock buffers named under `Clock tree`_.
-The second (``eco2``) repairs slew, capacitance, setup and hold in the functional constraints, and hold again in the shift mode's constraints, in which all domains run on CLK, with a 30% capacitance margin and a 0.15 ns hold margin.
-The third (``eco``) repeats the repair with the second round's parasitics and a 0.05 ns hold margin, so that it touches only what the second round's routing moved.
-The buffers come a round ahead of the repair because their own nets have no extracted parasitics in the round that adds them.
+The last stage is two rounds on the routed database (``make eco``), each reading the parasitics that sign-off extracts from the layout before it.
+The first (flow variant ``eco2``) repairs slew, capacitance, setup and hold in the functional constraints, and hold again in the shift mode's constraints, in which all domains run on CLK, with a 30% capacitance margin and a 0.15 ns hold margin.
+The second (``eco``) repeats the repair with the first round's parasitics and a 0.05 ns hold margin, so that it touches only what the first round's routing moved.
+Release 1.0 had a third round ahead of these (``eco1``) that added the clock buffers named under `Clock tree`_; they are now added in the tree step.
 
 The resizer judges every net it examines by its own placement estimate, which can be less than half of the extracted capacitance where a net runs past a macro column, and a resized load drops a net's extracted parasitics.
 Each repair round therefore reads the extracted parasitics back for every net whose pins it left unchanged, gives each driver that extraction still puts over its capacitance limit a buffer beside it, and repairs again.
@@ -692,16 +704,23 @@ Each round removes the fillers, places only the cells it adds, resizes or moves,
 The seal ring and metal fill are added to the GDS after the last round.
 The resizer does not repair clock-gating checks, so the enables of the band clock gates are closed by the electrical repair of their drivers.
 
+The buffers that design repair adds are counted by cause (slew, capacitance, fanout, long wire) in each run's record, with the nets that make the largest class, and are changed at their cause only where a report shows one.
+
 Scan
 ====
 
 The design is fully scanned with six chains, from ``LINK_SYM[k]`` to ``PIX[k]`` for k = 0 to 5.
 Under TEST_MODE the six pixel outputs are switched to the chain ends.
-The chains hold all flops of the three domains, about 830 each in the first stitched placement, and their lengths may differ by at most 5%, about 41 flops.
-They are stitched after placement from west to east, so each chain crosses the core once.
+The chains hold all flops of the three domains, about 830 each, and their lengths may differ by at most 5%, about 41 flops.
+
+The chains are stitched in the global placement step, right after the placer, ahead of legalization and the clock tree, so the placed database that CI checks holds them.
+The flops of each root (the CLK, LCLK and RCLK pads) are cut by height into six slices, one for each chain, and each chain takes its slices from west to east, so it crosses the core once.
+Within a slice the flops of each clock gate follow one another, the groups in order of their mean position from west to east, and each group is walked along a Hilbert curve, so that consecutive flops share a gate and mostly a leaf buffer of the tree.
+A chain then leaves each gated tree once in a slice, and its shift paths run between registers that the tree balances against each other.
+The second stage of each synchronizer follows its first, so that no chain ends on a first stage.
 
 A lockup latch (``sg13g2_dllrq_1``) joins two parts of a chain whose clocks come from different roots, which happens where a chain leaves the LCLK root in the west strip and where it enters or leaves the RCLK root in the east strip.
-No chain ends on the first stage of a synchronizer.
+The latches are placed beside the launching flop when the chain is stitched, before the tree is built, and are the only cells between roots.
 
 In shift mode TEST_MODE = 1 fixes the clock muxes and the reset bypass, and the soft resets are disabled.
 Capture paths between the former domains are timed with SCAN_EN left free, as described under `Modes and constraints`_.

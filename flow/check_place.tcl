@@ -27,3 +27,6 @@ remove_regions
 if {[file exists $::env(FLOW_DIR)/scan_stitch.tcl]} {
   source $::env(FLOW_DIR)/scan_stitch.tcl
 }
+
+# constant pins share tie cells by place, ahead of legalization
+source $::env(FLOW_DIR)/tie_share.tcl

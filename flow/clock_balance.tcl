@@ -1,24 +1,25 @@
-# Register clock arrivals of CLK and LCLK are balanced at the tree, ahead of timing repair.
+# Register clock arrivals of CLK and LCLK are trimmed after the tree, ahead of timing repair.
 #
-# The tree builder balances each clock net on its own: CLK gets one tree for its ungated registers and one for its
-# clock gates, joined at a single buffer, and every gate then adds its own gated tree below. The registers behind the
-# band and FIFO row gates came 0.3 to 0.6 ns after the ungated ones, and the east strip's branch of the ungated tree
-# about 0.35 ns after its west half (run 9's placement, slow corner, placement estimate: CLK 3.29 to 4.38 ns, LCLK
-# 2.43 to 3.91 ns).
+# The tree builder balances each clock net on its own, so the registers behind the band and FIFO row gates come
+# 0.3 to 0.5 ns after the ungated ones (run 13's placement, slow corner, placement estimate).
 #
-# Each tree is walked from its pad. A node is a buffer or clock gate on the tree; its latest register arrival below
-# is its worst. Going down from the pad with a budget (the 98th percentile of the clock's register arrivals), a node
-# whose worst is early by at least 0.10 ns gets a delay cell in front of its clock input, and the delay it gets is
-# taken off the budget of the nodes below it. A register that stays early by 0.25 ns or more on its leaf net gets a
-# delay cell of its own. Three passes, each timed again, take up what a cell's real delay left.
-# RCLK's tree (0.03 ns) is left alone; the clock muxes are not walked from CLK, since TEST_MODE is 0 in the
-# functional constraints, and the lockup latches and macro clock pins are not balanced (the macros hang on their
-# band gates' outputs, so they move with their band).
+# Each tree is walked from its pad with a budget, the 98th percentile of the clock's register arrivals. A node is a
+# buffer or clock gate on the tree, and its worst is the 98th percentile of the registers below it (the latest one
+# below 50 registers), so that a few late registers do not keep the delay off a whole subtree. A node whose worst is
+# early by at least 0.15 ns gets delay cells in front of its clock input, and their delay is taken off the budget of
+# the nodes below it. A register that stays early by 0.30 ns or more on its leaf net gets cells of its own. Three
+# passes, each timed again, take up what a cell's real delay left. On run 13's placement the trim took 262 cells
+# with the latest register as a node's worst and thresholds of 0.10 and 0.25 ns, and 118 as it stands, with the
+# tree's buf_8 leaves, for a spread of 0.37 ns in place of 0.32 ns.
+# RCLK's tree is left alone; the clock muxes are not walked from CLK, since TEST_MODE is 0 in the functional
+# constraints, and the lockup latches and macro clock pins are not balanced (the macros hang on their band gates'
+# outputs, so they move with their band).
 
 namespace eval clock_balance {
   variable budget_quantile 0.98
-  variable node_threshold 0.10
-  variable sink_threshold 0.25
+  variable node_quantile 0.98
+  variable node_threshold 0.15
+  variable sink_threshold 0.30
   variable passes 3
   # cells and the delay each gives at the slow corner into a buffer or a register clock pin, largest first
   variable cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.36 sg13g2_dlygate4sd1_1 0.28 sg13g2_buf_2 0.13}
@@ -48,12 +49,23 @@ namespace eval clock_balance {
     return [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
   }
 
-  # latest register arrival below a net; records the nodes and registers on each net
+  # a node's worst: the latest register below it, or, over many registers, a high percentile, so that a few late
+  # registers do not keep a delay off the whole subtree
+  proc worst_of {times} {
+    variable node_quantile
+    set times [lsort -real $times]
+    if {[llength $times] < 50} {
+      return [lindex $times end]
+    }
+    return [lindex $times [expr {int(([llength $times] - 1) * $node_quantile)}]]
+  }
+
+  # register arrivals below a net; records the nodes and registers on each net
   proc scan {net through_mux} {
     variable arrivals
     variable children
     variable leaves
-    set worst ""
+    set below_times {}
     set children($net) {}
     set leaves($net) {}
     foreach iterm [$net getITerms] {
@@ -67,22 +79,18 @@ namespace eval clock_balance {
         }
         lappend arrivals $arrival
         lappend leaves($net) [list $pin $inst $arrival]
-        if {$worst eq "" || $arrival > $worst} {
-          set worst $arrival
-        }
+        lappend below_times $arrival
         continue
       }
       set below [output_net $inst]
       if {$below eq "" || [$below getSigType] ne "CLOCK"} continue
       if {[string match *mux* [[$inst getMaster] getName]] && !$through_mux} continue
-      set node_worst [scan $below $through_mux]
-      if {$node_worst eq ""} continue
-      lappend children($net) [list $iterm $node_worst]
-      if {$worst eq "" || $node_worst > $worst} {
-        set worst $node_worst
-      }
+      set node_times [scan $below $through_mux]
+      if {![llength $node_times]} continue
+      lappend children($net) [list $iterm [worst_of $node_times]]
+      lappend below_times {*}$node_times
     }
-    return $worst
+    return $below_times
   }
 
   # the largest cell whose delay fits, or nothing
@@ -108,8 +116,11 @@ namespace eval clock_balance {
     variable sink_threshold
     foreach leaf $leaves($net) {
       lassign $leaf pin inst arrival
-      if {$budget - $arrival >= $sink_threshold} {
-        insert $pin $inst [expr {$budget - $arrival}]
+      set added 0
+      while {$budget - $arrival - $added >= $sink_threshold} {
+        set step [insert $pin $inst [expr {$budget - $arrival - $added}]]
+        if {!$step} break
+        set added [expr {$added + $step}]
       }
     }
     foreach child $children($net) {
@@ -117,8 +128,13 @@ namespace eval clock_balance {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set added 0
-      if {($budget - $worst >= $node_threshold) && ([string match sg13g2_buf* $master] || [string match sg13g2_slgcp* $master])} {
-        set added [insert [pin_of $iterm] $inst [expr {$budget - $worst}]]
+      if {[string match sg13g2_buf* $master] || [string match sg13g2_slgcp* $master]} {
+        # cells in series in front of one node, so that its subtree needs no cells of its own
+        while {$budget - $worst - $added >= $node_threshold} {
+          set step [insert [pin_of $iterm] $inst [expr {$budget - $worst - $added}]]
+          if {!$step} break
+          set added [expr {$added + $step}]
+        }
       }
       descend [output_net $inst] [expr {$budget - $added}]
     }

@@ -73,6 +73,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/gpl_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
+# constant pins share a tie cell within squares of this size, up to the library's default fanout limit
+export TIE_SHARE_UM = 50
+export TIE_SHARE_FANOUT = 8
 export POST_RESIZE_TCL = $(FLOW_DIR)/check_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_clear.tcl
 # the fences are gone by detailed placement, and the improver moved fenced cells out of their strips (DPL-0008),
@@ -89,12 +92,19 @@ export CAP_MARGIN = 20
 export CTS_CLUSTER_SIZE = 8
 # at 100 um the register trees took 16 to 20 levels of buffers from the pads; 350 um cuts the trunks to a few
 export CTS_BUF_DISTANCE = 350
+# the builder moves branch points off the macros by default, which left the east strip's branch on the east macro
+# column's west edge and its leaves on nets of about 0.9 mm (0.35 ns later than the west, run 12's placement); the
+# branch points are kept where the tree puts them, and legalization moves them at most 24 um
+# leaf buffers of buf_8 in place of the builder's buf_16 cut the tree's area by 11,000 um2 and the balancing cells
+# from 153 to 118 on run 13's placement
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -no_obstruction_aware -sink_clustering_buffer sg13g2_buf_8
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/place_clear.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 # placement estimates miss the detours around the macro rows, so design and timing are repaired again
 # with global-route parasitics, ahead of antenna repair
 export SKIP_INCREMENTAL_REPAIR = 0

@@ -13,10 +13,68 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# the tree builder gives small gated trees a root that drives 16 buffers, against the cells' fanout limit of 8,
-# so each such net is split into groups of eight along its longer side
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# the clock muxes drive the long nets to their trees' roots with a mux2_2 (1.1 ns at the slow corner in run 11), so a
+# strong buffer beside each mux takes that load
+set mux_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match *clk_mux.u_cell [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  lassign [$inst getLocation] x y
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_16 \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkmux_buffer_$mux_buffers -net_name clkmux_net_$mux_buffers
+  incr mux_buffers
+}
+utl::info FLW 86 "$mux_buffers clock mux outputs buffered."
+
+# each macro's two clock pins get a buffer of their own after the band's clock gate: with the pins, the gated tree's
+# root and the wire to both on its output, the gate took 0.69 ns at the slow corner and slewed past the macro's limit
+# (run 12's placement), and the balancing below must see the gated tree as it will stay
+set macro_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set pins {}
+  foreach pin {A_CLK A_BIST_CLK} {
+    lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $pin"]
+  }
+  lassign [[$inst findITerm A_CLK] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 10}]] \
+    -buffer_name macro_clock_buffer_$macro_buffers -net_name macro_clock_net_$macro_buffers
+  incr macro_buffers
+}
+utl::info FLW 87 "$macro_buffers macro clock pin pairs buffered."
+
+# registers that legalization left more than 400 um from their tree buffer get a buffer among them
+set far_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE"} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] ne "CORE"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < 400 * $dbu} continue
+    lappend pins [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {![llength $pins]} continue
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+    -location [list [expr {double($sum_x) / [llength $pins] / $dbu}] [expr {double($sum_y) / [llength $pins] / $dbu}]] \
+    -buffer_name clock_far_buffer_$far_buffers -net_name clock_far_net_$far_buffers
+  incr far_buffers
+}
+utl::info FLW 88 "$far_buffers clock nets got a buffer among their far registers."
+
+# the tree builder gives small gated trees a root that drives 16 buffers, against the cells' fanout limit of 8,
+# so each such net is split into groups of eight along its longer side
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -61,6 +119,21 @@ estimate_parasitics -placement
 repair_design_all 1
 estimate_parasitics -placement
 repair_timing_helper
+
+# shift hold with every domain on the test clock, which the functional constraints leave out, so that paths between
+# the roots through the clock muxes are repaired with the rest rather than in the routed rounds alone
+unset_disable_timing -from A1 -to X [get_cells -filter "ref_name =~ sg13g2_mux2_*" *u_cell]
+read_sdc $::env(CONSTRAINTS_DIR)/shift.sdc
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# reading the flow's constraints again leaves the shift mode's port delays on ports that they do not name (RST_N and
+# PCLK), and the later stages write and read these constraints, so the test clock's port delays go first
+unset_input_delay -clock [get_clocks CLK] [all_inputs]
+unset_output_delay -clock [get_clocks CLK] [all_outputs]
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports {LCLK RCLK}]
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,6 +1,10 @@
 source $::env(FLOW_DIR)/region_procs.tcl
 place_clear_of_macros
 
+# clock nets are routed on Metal4 and Metal5 (fastroute.tcl), whose resistance is a quarter to a half of the
+# lower layers', so the tree is built and balanced with their wire estimate
+set_wire_rc -clock -layers {Metal4 Metal5}
+
 # the macro clock pins leave the band clocks while the tree is built, and go back on the clock gate outputs after it,
 # so that each macro is clocked a few hundred picoseconds ahead of its capture registers
 set ::macro_clock_pins {}

@@ -1,6 +1,4 @@
 # round on the routed database: new, resized and moved cells are placed and routed again, every other wire stays
-# ECO_KIND clock adds the tree's buffers, and repair then repairs with sign-off's parasitics of the layout that
-# already holds them, because the buffers' own nets have no extracted parasitics in the round that adds them
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_2048x64_c2_bm_bist
 set libraries [dict create \
@@ -36,6 +34,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
 # nets that the round creates or changes lose their extracted parasitics, and without a placement estimate
@@ -58,134 +57,67 @@ proc routed_net_pins {} {
   return $pins
 }
 
-proc load_pin {iterm} {
-  return [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+source $::env(FLOW_DIR)/repair_procs.tcl
+# the new nets are judged by placement estimates, which miss the routes' detours
+set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
+set pins_before [routed_net_pins]
+repair_design_all 1
+
+# a net whose load was resized loses its extracted parasitics too, and its placement estimate can be less
+# than half of them where it runs past a macro, so the nets that kept their pins are read back from the
+# SPEF
+set unchanged [open $::env(ECO_REPORTS)/spef_nets.txt w]
+dict for {name pins} [routed_net_pins] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+    puts $unchanged $name
+  }
+}
+close $unchanged
+estimate_parasitics -placement
+dict for {corner name} $spef_names {
+  exec python3 $::env(FLOW_DIR)/spef_nets.py $::env(ECO_SPEF)/$name.spef $::env(ECO_REPORTS)/spef_nets.txt \
+    $::env(ECO_REPORTS)/$name.spef >@ stdout
+  read_spef -corner $corner $::env(ECO_REPORTS)/$name.spef
 }
 
-if {$::env(ECO_KIND) eq "clock"} {
-  # the clock muxes drive the long nets to their trees' roots with a mux2_2 (1.1 ns at the slow corner),
-  # so a strong buffer beside each mux takes that load
-  set mux_buffers 0
-  foreach inst [$block getInsts] {
-    if {![string match *clk_mux.u_cell [$inst getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm X]]
-    if {[llength $loads] == 1 && [string match clkmux_buffer* [[[lindex $loads 0] getInst] getName]]} continue
-    lassign [$inst getLocation] x y
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_16 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clkmux_buffer_$mux_buffers -net_name clkmux_net_$mux_buffers
-    incr mux_buffers
+# the resizer judges the nets it repairs by its own estimate, so a net that extraction still puts over its
+# driver's capacitance limit gets a buffer beside the driver that takes the whole wire; the pads carry the
+# board's load, which the sign-off constraints hold to the pads' tables
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators -max_count 100000 -no_line_splits -digits 6
+set over [sta::redirect_string_end]
+set cap_buffers 0
+set names {}
+foreach line [split $over "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    lappend names $name
   }
-  utl::info FLW 94 "$mux_buffers clock mux outputs buffered."
-
-  # each macro's clock pins get a buffer of their own after the band's clock gate, whose output slews past
-  # the macro's limit with the pins, the gated tree's root and the wire to both
-  set macro_buffers 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} continue
-    set net [[$inst findITerm A_CLK] getNet]
-    if {![string match *slgcp* [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm getInst] eq $inst} {
-        lappend pins [load_pin $iterm]
-      }
-    }
-    lassign [[$inst findITerm A_CLK] getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 10}]] \
-      -buffer_name macro_clock_buffer_$macro_buffers -net_name macro_clock_net_$macro_buffers
-    incr macro_buffers
-  }
-  utl::info FLW 93 "$macro_buffers macro clock pin pairs buffered."
-
-  # registers that legalization left more than 400 um from their tree buffer get a buffer among them
-  set far_buffers 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE"} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set pins {}
-    set sum_x 0
-    set sum_y 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] ne "CORE"} continue
-      lassign [$iterm getAvgXY] found x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) < 400 * $dbu} continue
-      lappend pins [load_pin $iterm]
-      incr sum_x $x
-      incr sum_y $y
-    }
-    if {![llength $pins]} continue
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
-      -location [list [expr {double($sum_x) / [llength $pins] / $dbu}] [expr {double($sum_y) / [llength $pins] / $dbu}]] \
-      -buffer_name clock_far_buffer_$far_buffers -net_name clock_far_net_$far_buffers
-    incr far_buffers
-  }
-  utl::info FLW 96 "$far_buffers clock nets got a buffer among their far registers."
-} else {
-  source $::env(FLOW_DIR)/repair_procs.tcl
-  # the new nets are judged by placement estimates, which miss the routes' detours
-  set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
-  set pins_before [routed_net_pins]
-  repair_design_all 1
-
-  # a net whose load was resized loses its extracted parasitics too, and its placement estimate can be less
-  # than half of them where it runs past a macro, so the nets that kept their pins are read back from the
-  # SPEF
-  set unchanged [open $::env(ECO_REPORTS)/spef_nets.txt w]
-  dict for {name pins} [routed_net_pins] {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
-      puts $unchanged $name
-    }
-  }
-  close $unchanged
-  estimate_parasitics -placement
-  dict for {corner name} $spef_names {
-    exec python3 $::env(FLOW_DIR)/spef_nets.py $::env(ECO_SPEF)/$name.spef $::env(ECO_REPORTS)/spef_nets.txt \
-      $::env(ECO_REPORTS)/$name.spef >@ stdout
-    read_spef -corner $corner $::env(ECO_REPORTS)/$name.spef
-  }
-
-  # the resizer judges the nets it repairs by its own estimate, so a net that extraction still puts over its
-  # driver's capacitance limit gets a buffer beside the driver that takes the whole wire; the pads carry the
-  # board's load, which the sign-off constraints hold to the pads' tables
-  sta::redirect_string_begin
-  report_check_types -max_capacitance -violators -max_count 100000 -no_line_splits -digits 6
-  set over [sta::redirect_string_end]
-  set cap_buffers 0
-  set names {}
-  foreach line [split $over "\n"] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-      lappend names $name
-    }
-  }
-  foreach name [lsort -unique $names] {
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq "" || [get_property $pin direction] ne "output"} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} continue
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name extracted_cap_buffer_$cap_buffers -net_name extracted_cap_net_$cap_buffers
-    incr cap_buffers
-  }
-  utl::info FLW 99 "$cap_buffers drivers over their capacitance limit by extraction get a buffer."
-  repair_design_all 1
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-  # shift and capture with all domains on the test clock, which the functional constraints leave out
-  # the functional constraints cut the clock muxes' CLK inputs, which the test clock takes in shift
-  unset_disable_timing -from A1 -to X [get_cells -filter "ref_name =~ sg13g2_mux2_*" *u_cell]
-  read_sdc $::env(CONSTRAINTS_DIR)/shift.sdc
-  set_propagated_clock [all_clocks]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-  read_sdc $::env(FLOW_SDC)
-  unset_case_analysis [get_ports {LCLK RCLK}]
-  set_propagated_clock [all_clocks]
 }
+foreach name [lsort -unique $names] {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq "" || [get_property $pin direction] ne "output"} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} continue
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name extracted_cap_buffer_$cap_buffers -net_name extracted_cap_net_$cap_buffers
+  incr cap_buffers
+}
+utl::info FLW 99 "$cap_buffers drivers over their capacitance limit by extraction get a buffer."
+repair_design_all 1
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# shift and capture with all domains on the test clock, which the functional constraints leave out
+# the functional constraints cut the clock muxes' CLK inputs, which the test clock takes in shift
+unset_disable_timing -from A1 -to X [get_cells -filter "ref_name =~ sg13g2_mux2_*" *u_cell]
+read_sdc $::env(CONSTRAINTS_DIR)/shift.sdc
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports {LCLK RCLK}]
+set_propagated_clock [all_clocks]
 
 detailed_placement
 check_placement -verbose
@@ -212,7 +144,7 @@ dict for {name net} $touched {
 utl::info FLW 95 "[dict size $touched] nets routed again."
 global_route -end_incremental
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-$::env(MAX_ROUTING_LAYER)
 write_db $::env(ECO_REPORTS)/eco_placed.odb
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
 

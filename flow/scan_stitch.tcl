@@ -98,6 +98,48 @@ proc scan_untangle {units window} {
   return $units
 }
 
+# the clock gate whose output clocks a flop, or nothing for a flop on its root's own tree
+proc scan_gate {inst} {
+  set driver [scan_driver [[$inst findITerm CLK] getNet]]
+  if {$driver ne "NULL" && [string match sg13g2_*lgcp_* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
+# squares as tall as the slice are walked west to east, and in each square the flops of one clock gate after another,
+# each group along a Hilbert curve from the square's south-west to its south-east corner
+proc scan_walk {list} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap unit $list {lindex $unit 0}]
+  set ys [lmap unit $list {lindex $unit 1}]
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - $x_min + 1}]
+  set height [expr {max([tcl::mathfunc::max {*}$ys] - $y_min + 1, 20 * $dbu)}]
+  set squares [expr {max(1, round(double($width) / $height))}]
+  set square_width [expr {double($width) / $squares}]
+  set groups [dict create]
+  foreach unit $list {
+    lassign $unit x y members gate
+    set square [expr {min($squares - 1, int(($x - $x_min) / $square_width))}]
+    set grid_x [expr {min(1023, int(($x - $x_min - $square * $square_width) / $square_width * 1024))}]
+    set grid_y [expr {min(1023, int(double($y - $y_min) / $height * 1024))}]
+    dict lappend groups [list $square $gate] [list [scan_hilbert 1024 $grid_x $grid_y] $unit]
+  }
+  # groups of a square in the order in which the curve first meets them
+  set keyed {}
+  dict for {key items} $groups {
+    set items [lsort -integer -index 0 $items]
+    lappend keyed [list [lindex $key 0] [lindex $items 0 0] [lmap item $items {lindex $item 1}]]
+  }
+  set walk {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend walk {*}[scan_untangle [lindex $item 2] 60]
+  }
+  return $walk
+}
+
 proc scan_place {inst x y} {
   set core [[ord::get_db_block] getCoreArea]
   set master [$inst getMaster]
@@ -171,7 +213,7 @@ foreach inst $flops {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  dict lappend units $root($name) [list $x $y $members]
+  dict lappend units $root($name) [list $x $y $members [scan_gate $inst]]
 }
 
 # roots in order of their mean x, so chains run west to east
@@ -215,30 +257,12 @@ foreach name $root_order {
   }
 }
 
-# within a slice, squares as tall as the slice are walked west to east, each along a Hilbert curve
-# from its south-west to its south-east corner, which keeps neighbours on the chain close
+# within a slice, flops behind one clock gate follow each other, so that a chain leaves a gated tree seldom
 foreach k $chain_by_height {
   set order($k) {}
   foreach name $root_order {
     if {![info exists slices($k,$name)]} continue
-    set xs [lmap unit $slices($k,$name) {lindex $unit 0}]
-    set ys [lmap unit $slices($k,$name) {lindex $unit 1}]
-    set x_min [tcl::mathfunc::min {*}$xs]
-    set y_min [tcl::mathfunc::min {*}$ys]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - $x_min + 1}]
-    set height [expr {max([tcl::mathfunc::max {*}$ys] - $y_min + 1, 20 * $dbu)}]
-    set squares [expr {max(1, round(double($width) / $height))}]
-    set square_width [expr {double($width) / $squares}]
-    set keyed {}
-    foreach unit $slices($k,$name) {
-      lassign $unit x y members
-      set square [expr {min($squares - 1, int(($x - $x_min) / $square_width))}]
-      set grid_x [expr {min(1023, int(($x - $x_min - $square * $square_width) / $square_width * 1024))}]
-      set grid_y [expr {min(1023, int(double($y - $y_min) / $height * 1024))}]
-      lappend keyed [list $square [scan_hilbert 1024 $grid_x $grid_y] $unit]
-    }
-    set walk [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
-    foreach unit [scan_untangle $walk 60] {
+    foreach unit [scan_walk $slices($k,$name)] {
       lappend order($k) {*}[lindex $unit 2]
     }
   }

@@ -4,7 +4,6 @@ set stages {
   cts base/4_cts.odb
   route base/5_route.odb
   final base/6_final.odb
-  eco1 eco1/6_final.odb
   eco2 eco2/6_final.odb
   eco eco/6_final.odb
 }
@@ -82,10 +81,10 @@ set labels {
   removed "cells removed after synthesis"
   scan "scan replacement, synthesis to placement"
   chain "lockup latches, their ties, chain-end muxes"
-  tie "tie cells, one per constant pin"
+  tie "tie cells, shared by nearby constant pins"
   tree "clock tree buffers, dummy loads and clones"
   balance "clock balancing delay cells"
-  round_clock "clock buffers of the first routed round"
+  tree_edit "clock mux, macro pin and far-register buffers"
   flow_hold "hold buffers, flow repair"
   round_hold "hold buffers, routed round (func and shift)"
   design "design repair buffers"
@@ -140,8 +139,8 @@ dict for {name entry} $final {
       scan_lockup_* - scan_tie_* - scan_out_mux_* {set class chain}
       clkbuf_* - clkload* - clkfan_* - clone_* {set class tree}
       clock_balance_* {set class balance}
-      clkmux_buffer_* - macro_clock_buffer_* - clock_far_buffer_* {set class round_clock}
-      hold* {set class [expr {[dict get $first $name] in {eco1 eco2 eco} ? "round_hold" : "flow_hold"}]}
+      clkmux_buffer_* - macro_clock_buffer_* - clock_far_buffer_* {set class tree_edit}
+      hold* {set class [expr {[dict get $first $name] in {eco2 eco} ? "round_hold" : "flow_hold"}]}
       wire* - fanout* - load_slew* - max_cap* - max_length* - extracted_cap_buffer_* {set class design}
       rebuffer* - split* - clone* {set class setup}
     }

@@ -57,6 +57,8 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+# the flow routes clock nets on Metal4 and Metal5 and estimates them so
+set_wire_rc -clock -layers {Metal4 Metal5}
 if {[info exists ::env(CLOCK_SPEF)]} {
   set parasitics [spef_file $corner]
   read_spef $parasitics
@@ -223,6 +225,61 @@ foreach clock {CLK LCLK RCLK PCLK} {
   }
 }
 puts "PCLK counts the registers behind the PCLK pad and the east outputs, which are all on CLK"
+
+# cells from the pad to each ordinary register's clock pin, through the functional input of each clock mux
+proc pad_levels {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set levels 0} {$levels < 64} {incr levels} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return -1
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_IOPad* $master]} {
+      return $levels
+    }
+    if {[string match sg13g2_mux2_* $master]} {
+      set iterm [$inst findITerm A0]
+    } elseif {[string match sg13g2_*lgcp_* $master]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      set inputs {}
+      foreach candidate [$inst getITerms] {
+        if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+          lappend inputs $candidate
+        }
+      }
+      if {[llength $inputs] != 1} {
+        return -1
+      }
+      set iterm [lindex $inputs 0]
+    }
+  }
+  return -1
+}
+set register_pins {}
+dict for {clock pins} $latencies {
+  dict for {pin corners} $pins {
+    set name [instance_name $pin]
+    if {[[[$pin instance] cell] name] in $macro_cells || [string match scan_lockup_* $name]} continue
+    dict lappend register_pins $clock $pin
+  }
+}
+puts [format "%-6s %9s %10s %11s %10s" clock registers levels_min levels_mean levels_max]
+foreach clock {CLK LCLK RCLK} {
+  set levels {}
+  foreach pin [dict get $register_pins $clock] {
+    set count [pad_levels $pin]
+    if {$count < 0} {
+      puts "Error: no path of buffers, gates and muxes from a pad to [get_full_name $pin]."
+      exit 1
+    }
+    lappend levels $count
+  }
+  lassign [summary $levels] low mean high
+  puts [format "%-6s %9d %10d %11.2f %10d" $clock [llength $levels] $low $mean $high]
+}
 
 # lockup latches
 puts [format "%-6s %9s %8s %8s %8s" clock lockups min_ns mean_ns max_ns]

@@ -102,13 +102,13 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place`, `make cts`, `make route` | the flow to each stage, in `build/flow` (`FLOW_BUILD` names another folder) |
-| `make eco`, `make gds` | the three rounds on the routed layout (clock, repair, last repair), then the seal ring and metal fill |
+| `make eco`, `make gds` | the two repair rounds on the routed layout, then the seal ring and metal fill |
 | `make signoff` | a clean rebuild to GDS, the whole sign-off run, the whole sign-off run of the mbist configuration (all BIST engines running in the power and drop workload), the supply-current check on both, the project's own checks and the hand-off views |
 | `make check-floorplan`, `make check-floorplan-final` | utilization, keep-outs, pin sides, macro orientation and routing layers, on the placed and on the final layout |
 | `make scan-check`, `make scan-sim`, `make xcheck` | chain lengths, the shift simulation through all six chains, and the four-state run after reset |
 | `make scan-table`, `make scan-table-check` | the chain table of the scan description, generated from the final layout, and its check against the layout |
 | `make pad-list`, `make bist-cell-check`, `make supply-current` | the pad list, the BIST-cell rule, and supply current against the DC limits |
-| `make clock-report`, `make area-growth` | insertion delay and spread per clock, and the growth of cell count and area from synthesis by class |
+| `make clock-report`, `make area-growth`, `make repair-breakdown` | insertion delay, buffer levels and spread per clock, the growth of cell count and area from synthesis by class, and the design-repair buffers by cause and source net |
 | `make views` | the hand-off views |
 | `make model` | the Murphi models, outside CI |
 
