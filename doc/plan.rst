@@ -483,57 +483,88 @@ Size
 The planned size is about 31,000 cells after scan, clock tree and repair.
 The first synthesis gave 18,991 logic cells (buffers and ties excluded) with five engines, and each further engine adds about 110 cells, so ten engines come nearest to the planned size.
 With ten engines and the link side re-pipelined, synthesis gives 20,270 logic cells (run 3, and 21,887 cells with its ties and buffers).
-Scan, the clock trees, hold and design repair and the rounds on the routed layout bring the final layout to 34,293 standard cells besides fill, decap and tap cells (run 11), about 11% above the plan, and the standard-cell area grows 1.68 times from synthesis to 0.660 mm2.
-That is smaller than the plan's estimate of 0.85 mm2, and the die stays sized by utilization.
+Scan, the clock trees, hold and design repair and the rounds on the routed layout bring the final layout to 29,428 standard cells besides fill, decap and tap cells (run 13), and the standard-cell area grows 1.50 times from synthesis to 0.588 mm2.
+Release 1.0 had 34,293 cells and 0.660 mm2 (run 11), and the difference is mostly in tie cells, clock tree buffers and hold buffers.
+Both are smaller than the plan's estimate of 0.85 mm2, and the die stays sized by utilization.
 
-.. list-table:: Growth from synthesis to the final layout (run 11, ``make area-growth``)
+.. list-table:: Growth from synthesis to the final layout (``make area-growth``)
    :header-rows: 1
 
    * - Class
-     - Cells
-     - Area (um2)
+     - Run 11 cells
+     - Run 11 area (um2)
+     - Run 13 cells
+     - Run 13 area (um2)
    * - synthesis
+     - 21,887
+     - 392,702
      - 21,887
      - 392,702
    * - buffers and a tie cell removed after synthesis
      - -1,617
      - -13,327
+     - -1,617
+     - -13,327
    * - scan flops replacing plain flops (5,006 changed)
      - 0
      - 72,948
+     - 0
+     - 72,952
    * - lockup latches, their ties and the chain-end muxes
      - 30
      - 544
-   * - tie cells, one for each constant pin of a flop
+     - 26
+     - 515
+   * - tie cells
      - 2,663
      - 19,327
+     - 592
+     - 4,297
    * - clock tree buffers
      - 1,741
      - 65,248
+     - 1,686
+     - 51,758
    * - delay cells that balance the clock trees
      - 304
      - 3,108
-   * - clock buffers of the first round on the routed layout
+     - 101
+     - 1,123
+   * - clock mux, macro pin and far-register buffers
      - 85
      - 3,856
+     - 46
+     - 2,087
    * - hold buffers of the flow
      - 2,827
      - 46,164
+     - 552
+     - 9,014
    * - hold buffers of the rounds on the routed layout (functional and shift)
      - 328
      - 5,356
+     - 148
+     - 2,475
    * - design repair buffers (slew, capacitance, fanout, long wires)
      - 5,607
      - 61,365
-   * - setup repair buffers and resized cells (181 changed)
+     - 5,581
+     - 60,799
+   * - setup repair buffers and resized cells
      - 18
      - 851
+     - 37
+     - 1,076
    * - antenna diodes
      - 420
      - 2,286
+     - 389
+     - 2,117
    * - final layout
      - 34,293
      - 660,427
+     - 29,428
+     - 587,586
 
 Refresh timing
 ==============
@@ -651,7 +682,8 @@ LCLK's tree stays in the west strip and RCLK's in the east strip.
 Each starts at a ``clock_mux`` that selects CLK under TEST_MODE, so that all scan flops shift on CLK.
 The two flops of the ring's descrambler-setting synchronizer (``u_reg_ring.u_descramble_sync``) are clocked by LCLK and are placed in the west strip with the rest of the link domain, so that no LCLK net leaves the west strip.
 The ring's register crosses to them under the 11.1 ns bound of the RCLK to LCLK crossing.
-In release 1.0 they sat in the east strip, and LCLK's root net ran from the west pad to the middle of the core to reach both muxes, which cost every LCLK register about 0.5 ns of insertion at the slow corner.
+In release 1.0 they sat in the east strip behind a copy of the LCLK mux, and LCLK's root net ran from the west pad to the middle of the core to reach both muxes, so the west mux's input came at 1.79 ns at the slow corner, 1.2 ns after the pad's buffer (run 12's placement).
+LCLK's mean insertion at the slow corner is 1.96 ns in run 13, against 3.02 ns in run 11.
 
 Each band has a clock gate (``clock_gate``) that feeds the macro's ``A_CLK`` and ``A_BIST_CLK``, the band's per-macro input register and its DOUT capture register.
 It is open from the cycle in which a request for the band reaches the per-macro input register until the capture edge after the access, and throughout MBIST on the band.
@@ -660,17 +692,44 @@ The macro clock pins are clocked early against their capture flops, by a few hun
 
 The tree keeps the cells' fanout limit of 8, with clusters of at most eight registers and a buffer every 350 um along the trunks.
 At 100 um the register trees took 16 to 20 buffer levels from the pads and about 3.8 ns of insertion at the slow corner, which the input hold budgets could not absorb.
-By default the builder moves branch points off the macros. On run 12's placement that put the east strip's branch on the west edge of the east macro column and left its leaf buffers on nets of about 0.9 mm, 0.35 ns later than the west half, so the branch points are left where the tree puts them and legalization moves them (at most 24 um on that placement).
+The trunks are ``sg13g2_buf_16`` and the leaf buffers ``sg13g2_buf_8``, which cut the tree's area by about 11,000 um2 against ``sg13g2_buf_16`` leaves on run 13's placement.
+Clock nets are routed on Metal4 and Metal5, whose resistance is a quarter to a half of the lower layers', and the tree is built and balanced with that estimate.
+By default the builder moves branch points off the macros. On run 12's placement that put the east strip's branch on the west edge of the east macro column and left its leaf buffers on nets of about 0.9 mm, 0.16 to 0.40 ns later than the rest, so the branch points are left where the tree puts them and legalization moves them (at most 24 um on that placement).
 
 The builder balances each clock net alone. CLK gets one tree for its ungated registers and one for its clock gates, joined at one buffer, and each gate adds a gated tree of its own below it.
 In release 1.0 three kinds of clock buffer were added only on the routed layout, after the tree had been balanced: a ``buf_16`` beside each clock mux, whose ``mux2_2`` drove the long net to its tree's root in 1.1 ns at the slow corner, a buffer for each macro's two clock pins after the band's gate, whose output otherwise slewed past the macro's limit, and a buffer among the registers of a tree net that lie more than 400 um from its driver.
 These are now added in the tree step, right after the builder, so that the tree that is balanced is the tree that is routed.
 
 Balancing then trims what the builder leaves (``flow/clock_balance.tcl``).
-Each tree of CLK and LCLK is walked from its pad with a budget equal to the 98th percentile of its registers' arrivals. A buffer or clock gate whose latest register is early by at least the node threshold gets a delay cell in front of its clock input, a register still early by 0.25 ns on its leaf net gets one of its own, and three passes, each timed again, take up what the cells' real delays left.
+Each tree of CLK and LCLK is walked from its pad with a budget equal to the 98th percentile of its registers' arrivals.
+A buffer or clock gate is judged by the 98th percentile of the registers below it (by the latest one when fewer than 50 are below), so that a few late registers do not keep a delay off a whole subtree.
+A node early by at least 0.15 ns gets delay cells in front of its clock input, a register still early by 0.30 ns on its leaf net gets cells of its own, and three passes, each timed again, take up what the cells' real delays left.
 RCLK's tree is left alone, and the macros, which hang on their band gates' outputs, move with their band, so their planned offset stays.
 The trim is held to at most 150 delay cells and a spread of at most 0.5 ns among the ordinary registers of each clock at every corner on the final layout, with sign-off's parasitics (``make clock-report``).
-That report also gives each clock's mean insertion and the number of buffer levels from its pad.
+That report also gives each clock's mean insertion and the number of cells from its pad.
+
+.. list-table:: Clock trees on the final layout, sign-off's parasitics (run 13)
+   :header-rows: 1
+
+   * - Clock
+     - Spread, slow / typical / fast
+     - Mean insertion, slow
+     - Cells from the pad (least, mean, most)
+   * - CLK
+     - 0.445 / 0.302 / 0.220 ns
+     - 3.14 ns
+     - 13, 15, 17
+   * - LCLK
+     - 0.375 / 0.255 / 0.189 ns
+     - 1.96 ns
+     - 8, 9, 11
+   * - RCLK
+     - 0.146 / 0.093 / 0.064 ns
+     - 1.72 ns
+     - 7, 7, 8
+
+The trim took 101 delay cells (1,123 um2) in run 13, and the tree 1,686 buffers (51,758 um2).
+RCLK's tree is not trimmed, and its ``sg13g2_buf_8`` leaves spread it more than the 0.03 ns of release 1.0.
 
 The tree is built and balanced in the functional constraints, with TEST_MODE at 0.
 In shift mode every register is clocked from the CLK pad, the LCLK and RCLK trees through their muxes, so their registers come later than CLK's own by the mux and the part of CLK's tree ahead of it. Each chain crosses between roots only through a lockup latch (`Scan`_).
@@ -687,7 +746,26 @@ The floorplan step gives every constant pin a tie cell of its own, most of them 
 After global placement the pins of one kind in each 50 um square of the core share tie cells, at most eight pins a cell (the library's default fanout limit), and each kept cell is placed at the centre of its pins, so that no pin is more than about 70 um from its tie.
 
 Timing is repaired after resizing, after the clock tree and again at global route, with margins for the routed parasitics (slew and capacitance 20%, setup 0.2 ns, hold 0.15 ns).
-The hold margin of each stage is to be derived from the first routed build with the release 1.1 tree and scan order. One routed netlist is timed twice with sign-off's constraints of each mode, OCV included, once with the stage's own parasitic estimate and once with sign-off's extraction, and the margin covers the estimate's optimism at the endpoints near the limit (``scripts/hold_correlation.tcl``). Until those figures are written here, the flow keeps 0.15 ns.
+The hold margins come from run 13, the first routed build with this tree and scan order (``make hold-correlation``, ``scripts/hold_correlation.tcl``).
+The flow's own routed layout is timed twice with sign-off's constraints of the mode, OCV included, once with a stage's parasitic estimate and once with sign-off's extraction, and the optimism of the estimate (its slack less the extracted slack) is read at the endpoints whose extracted slack is under 0.3 ns.
+
+.. list-table:: Optimism of the flow's hold estimates at the fast corner (run 13, func and shift)
+   :header-rows: 1
+
+   * - Estimate
+     - Register inputs, median / 99th percentile / largest
+     - Macro inputs, median / 99th percentile / largest
+   * - Placement (tree step)
+     - +0.005 / +0.083 / +0.320 ns (+0.556 ns in shift)
+     - +0.242 / +0.580 / +0.704 ns
+   * - Global route (global route step)
+     - +0.013 / +0.084 / +0.267 ns
+     - +0.169 / +0.464 / +0.551 ns
+
+The register inputs (about 6,400 near the limit) need 0.09 ns at the tree and global route steps.
+The 764 macro data and mask inputs need up to 0.7 ns, because the estimate puts their long data nets on the lower layers, so they are left to the rounds on the routed layout, which read the extraction.
+The first round repairs every endpoint to 0.15 ns by extraction, and its own routing then took at most 0.002 ns from a register input and 0.118 ns from a macro input (run 13, eco2 against the extraction of its layout), so the macro inputs set that round's margin.
+A margin under 0.15 ns at the earlier steps would only move register repairs into that round, where each costs a route, so the tree and global route steps keep 0.15 ns, and the last round keeps 0.05 ns.
 The resizer leaves nets under case analysis alone, so TEST_MODE's case is lifted for the electrical repair (slew, capacitance and fanout) only, and the constraints are read again before any timing repair.
 The flow's constraints leave SCAN_EN free, so its net is buffered like any other, and only sign-off's func and mbist modes hold it at 0.
 They give SCAN_EN an input delay of 3.5 ns against CLK, and the crossing bounds of 11.1 ns (`Modes and constraints`_) cover its paths into the LCLK and RCLK registers, so no scan-enable path is timed between the nearest edges of two functional clocks.
@@ -715,8 +793,10 @@ The chains hold all flops of the three domains, about 830 each, and their length
 
 The chains are stitched in the global placement step, right after the placer, ahead of legalization and the clock tree, so the placed database that CI checks holds them.
 The flops of each root (the CLK, LCLK and RCLK pads) are cut by height into six slices, one for each chain, and each chain takes its slices from west to east, so it crosses the core once.
-Within a slice the flops of each clock gate follow one another, the groups in order of their mean position from west to east, and each group is walked along a Hilbert curve, so that consecutive flops share a gate and mostly a leaf buffer of the tree.
-A chain then leaves each gated tree once in a slice, and its shift paths run between registers that the tree balances against each other.
+Each slice is cut into squares as tall as the slice, which are taken from west to east. In each square the flops of one clock gate follow one another, each group along a Hilbert curve, so that consecutive flops share a gate and mostly a leaf buffer of the tree.
+A chain then leaves a gated tree at most once in a square, and its shift paths run between registers that the tree balances against each other.
+In run 13 the tree step put in 526 hold buffers, against 1,659 with the order of release 1.0 on the same floorplan, and 97 hold buffers of the final layout sit in front of a scan data input, against 1,873 in run 11.
+The chains are longer for it, 234 mm between cells in all against 136 mm in run 11.
 The second stage of each synchronizer follows its first, so that no chain ends on a first stage.
 
 A lockup latch (``sg13g2_dllrq_1``) joins two parts of a chain whose clocks come from different roots, which happens where a chain leaves the LCLK root in the west strip and where it enters or leaves the RCLK root in the east strip.

@@ -138,3 +138,13 @@ WNS and TNS are setup slack at the slow corner in func mode, hold is at the fast
      - no marker (main and density decks); LVS 24 of 24
      - 660,427
      - r12_release.rst
+   * - 13
+     - 0247d4a (RTL f04e5e4, bench 41b6dca), the release 1.1 tree, scan order and tie cells
+     - ``make signoff`` from a clean clone, main configuration: SIGNOFF PASS (29 passed); mbist configuration not ended when recorded
+     - +0.437 (sign-off)
+     - 0
+     - +0.033 (fast)
+     - 0
+     - no marker (main and density decks); LVS 24 of 24
+     - 587,586
+     - r13_tree_and_scan.rst

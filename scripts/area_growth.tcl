@@ -183,3 +183,35 @@ dict for {stage total} $totals {
   puts [format "%-6s %8d %12d %12.1f %8.3f" $stage $count $all [expr {$area / $scale}] [expr {double($area) / $synth_area}]]
 }
 puts "cells counts standard cells without fillers, decaps and taps, with_fill counts them all, and area leaves out fillers and decaps"
+
+# hold buffers by the pin that their chain ends on
+set db [odb::dbDatabase_create]
+odb::read_db $db [dict get $files $last]
+set block [[$db getChip] getBlock]
+set hold_count 0
+set scan_count 0
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  incr hold_count
+  set current $inst
+  set at_scan 0
+  for {set step 0} {$step < 100} {incr step} {
+    set next ""
+    foreach output [$current getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        if {[[$load getMTerm] getName] eq "SCD"} {
+          set at_scan 1
+        } elseif {[string match hold* [[$load getInst] getName]]} {
+          set next [$load getInst]
+        }
+      }
+    }
+    if {$at_scan || $next eq ""} break
+    set current $next
+  }
+  incr scan_count $at_scan
+}
+odb::dbDatabase_destroy $db
+puts "hold buffers at $last: $hold_count, $scan_count of them in front of a scan data input (SCD)"

@@ -51,13 +51,21 @@ The clock trees are balanced with delay cells after the tree is built, which cut
 
 Open:
 
-- The clock spread among ordinary registers is still above the 0.5 ns that `make clock-report` flags, at the slow corner only (0.72 ns on CLK, 0.73 ns on LCLK), because the routed gated trees come about 0.27 ns later than the placement estimate that the balancing used; balancing again inside the first round on the routed layout was tried on run 12 and did not close it (CLK 0.68 to 0.64 ns, LCLK 0.76 to 0.55 ns after that round, with 590 more delay cells), for the reasons in `runs/r12_release.rst`, and is not in the flow.
+- In release 1.0 the clock spread among ordinary registers is above the 0.5 ns that `make clock-report` flags, at the slow corner only (0.72 ns on CLK, 0.73 ns on LCLK). Run 13 (below) closes it in a build that is not yet released.
 - Three mutants survive the bench; each is equivalent at the ports, for the reasons in the run 9 record.
 - The SRAM has only a typical power view, so the power and drop figures are estimates; IOVDD and IOVSS are not analysed for drop; the command leaves the kit's extra DRC rules out for a design of this size.
 
+## Toward release 1.1
+
+Run 13, one `make signoff` of commit 0247d4a from an empty `build/` (record `runs/r13_tree_and_scan.rst`), builds the clock trees, scan order and shared tie cells that the plan now describes, with the RTL, constraints and limits of release 1.0.
+On its final layout, with sign-off's parasitics, the spread among ordinary registers is at most 0.445 ns (CLK) and 0.375 ns (LCLK) at the slow corner and less at the typical and fast corners, the trees need 101 balancing cells, there are 700 hold buffers (97 in front of a scan data input) and 592 tie cells, and the standard cells take 587,586 um2 (29,428 cells, 51.1% utilization).
+Its whole sign-off run gives **SIGNOFF PASS lemongrass_tcon: 29 passed** in the main configuration, with setup slack +0.437 ns and hold slack +0.033 ns, 21.70 mW in the update workload (clock 7.34 mW, an estimate), and every one of the project's own checks passes on its final layout once the chain table is generated again for its chains; its mbist configuration had not ended when the record was written.
+Release 1.1 needs a release candidate whose one `make signoff` passes in both configurations, and a clean rebuild of that commit whose release run passes; until then release 1.0 stands.
+
 ## Release 1.0
 
-Release 1.0 is commit 7352cfa (tag `v1.0`), whose design, constraints and flow are those of run 11 (commit 6c73d98), built from an empty `build/` by `make signoff` as run 12.
+Release 1.0 is commit 7352cfa, whose design, constraints and flow are those of run 11 (commit 6c73d98), built from an empty `build/` by `make signoff` as run 12.
+It is rebuilt by checking out 7352cfa in a fresh clone, making `build/` a link to an empty folder outside the checkout, running `make signoff`, and then `signoff run signoff/lemongrass_tcon.toml --release -D flow=build/flow` on that build.
 Run 12 gave SIGNOFF PASS with every recorded figure equal to run 11's, and on its build the release run, `signoff run signoff/lemongrass_tcon.toml --release -D flow=build/flow`, gave **SIGNOFF PASS lemongrass_tcon: 30 passed** (the release bars, with nothing open and the record check passing); its lines are in `runs/r12_release.rst`.
 The whole mbist configuration gives SIGNOFF PASS on run 11's build (`runs/r11_clean_closure.rst`); in run 12 it was stopped to leave the machine to the release run, so it was not run on run 12's build.
 
