@@ -117,8 +117,11 @@ Other targets:
 | `make scan-table`, `make scan-table-check` | the chain table of the scan description, generated from the final layout, and its check against the layout |
 | `make pad-list`, `make bist-cell-check`, `make supply-current` | the pad list, the BIST-cell rule, and supply current against the DC limits |
 | `make clock-report`, `make area-growth`, `make repair-breakdown` | insertion delay, buffer levels and spread per clock, the growth of cell count and area from synthesis by class, and the design-repair buffers by cause and source net |
+| `make release` | a clean rebuild to GDS, the release run (`signoff run --release` on it: every check, the release bars, and the figures compared with `runs/signoff.csv`), the mbist configuration compared with its record, the supply-current check on both, the project's own checks and the hand-off views |
 | `make views` | the hand-off views |
 | `make model` | the Murphi models, outside CI |
+
+`make signoff` and `make release` run the two sign-off configurations one after the other; with `SIGNOFF_AT_ONCE=2` they run side by side with the own checks (each sign-off run peaks near 25 GB, so this needs about 50 GB of memory and swap together). Both print a UTC time line as each step begins and ends.
 
 Each check of the project's own has a `-bad` target that runs it on a bad input and passes only when the check fails.
 `build/` holds every result; make it a link to a folder outside the checkout before building.
