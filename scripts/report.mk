@@ -51,3 +51,26 @@ hold-correlation-bad:
 	  cat $(FLOW_BUILD)/cases/hold_correlation_bad.log; exit 1; \
 	fi
 	grep '^Error: CORR_ESTIMATE is ideal, not placement or global_route.' $(FLOW_BUILD)/cases/hold_correlation_bad.log
+
+# worst setup and hold slack at the link inputs, the ring pins and the east outputs, from the final database and
+# the parasitics of the sign-off run in PORT_SIGNOFF, one session a corner
+PORT_SIGNOFF ?= $(or $(SIGNOFF_OUT),build/signoff/full)
+PORT_ODB ?= $(REPORT_RESULTS)/eco/6_final.odb
+PORT_RUN = PORT_ODB=$(PORT_ODB) SRAM_LIB_DIR=$(FLOW_BUILD)/platform openroad -exit -no_splash -threads 1 scripts/port_timing.tcl
+
+.PHONY: port-timing port-timing-bad
+
+port-timing:
+	PORT_SDC=constraints/func.sdc PORT_SPEF=$(PORT_SIGNOFF)/parasitics $(PORT_RUN) > $(FLOW_BUILD)/port_timing.log 2>&1 \
+	  || { cat $(FLOW_BUILD)/port_timing.log; exit 1; }
+	grep '^port_timing ' $(FLOW_BUILD)/port_timing.log
+
+# constraints without the east outputs' delays leave those pins untimed, which must fail
+port-timing-bad:
+	mkdir -p $(FLOW_BUILD)/cases
+	grep -v 'set_output_delay -clock PCLK' constraints/func.sdc > $(FLOW_BUILD)/cases/func_no_east_delay.sdc
+	if PORT_SDC=$(FLOW_BUILD)/cases/func_no_east_delay.sdc PORT_SPEF=$(PORT_SIGNOFF)/parasitics $(PORT_RUN) \
+	  > $(FLOW_BUILD)/cases/port_timing_bad.log 2>&1; then \
+	  cat $(FLOW_BUILD)/cases/port_timing_bad.log; exit 1; \
+	fi
+	grep '^Error: no setup path at east_outputs' $(FLOW_BUILD)/cases/port_timing_bad.log

@@ -116,7 +116,7 @@ Other targets:
 | `make scan-check`, `make scan-sim`, `make xcheck` | chain lengths, the shift simulation through all six chains, and the four-state run after reset |
 | `make scan-table`, `make scan-table-check` | the chain table of the scan description, generated from the final layout, and its check against the layout |
 | `make pad-list`, `make bist-cell-check`, `make supply-current` | the pad list, the BIST-cell rule, and supply current against the DC limits |
-| `make clock-report`, `make area-growth`, `make repair-breakdown` | insertion delay, buffer levels and spread per clock, the growth of cell count and area from synthesis by class, and the design-repair buffers by cause and source net |
+| `make clock-report`, `make area-growth`, `make repair-breakdown`, `make port-timing` | insertion delay, buffer levels and spread per clock, the growth of cell count and area from synthesis by class, the design-repair buffers by cause and source net, and the worst setup and hold slack at the data pins with sign-off's parasitics |
 | `make release` | a clean rebuild to GDS, the release run (`signoff run --release` on it: every check, the release bars, and the figures compared with `runs/signoff.csv`), the mbist configuration compared with its record, the supply-current check on both, the project's own checks and the hand-off views |
 | `make views` | the hand-off views |
 | `make model` | the Murphi models, outside CI |
