@@ -148,3 +148,13 @@ WNS and TNS are setup slack at the slow corner in func mode, hold is at the fast
      - no marker (main and density decks); LVS 24 of 24
      - 587,586
      - r13_tree_and_scan.rst
+   * - 14
+     - fdb6a35 (the flow of 0247d4a), release 1.1 candidate
+     - ``make signoff`` from a clean clone: SIGNOFF PASS in both configurations (29 passed each), equal to run 13 in every recorded figure
+     - +0.437 (sign-off)
+     - 0
+     - +0.033 (fast)
+     - 0
+     - no marker (main and density decks); LVS 24 of 24
+     - 587,586
+     - r14_candidate.rst
