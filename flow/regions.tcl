@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 # ring's register crosses to it within its 11.1 ns bound
 make_region west_strip [list [$core xMin] [$core yMin] [expr {$macro_x_min - $halo}] [$core yMax]] \
   {u_core.u_link_rx. u_core.u_update_packer. u_core.u_update_fifo. u_core.u_link_reset. \
-   u_core.u_fifo_write_reset. u_core.u_fifo_read_reset. u_core.u_lclk_mux. u_core.u_reg_ring.u_descramble_sync.}
+   u_core.u_link_reset_sync. u_core.u_lclk_mux. u_core.u_reg_ring.u_descramble_sync.}
 make_region east_strip [list [expr {$macro_x_max + $halo}] [$core yMin] [$core xMax] [$core yMax]] \
   {u_core.u_refresh_timing. u_core.u_scanout. u_core.u_reg_ring. u_core.u_core_status. \
    u_core.u_core_reset_ctrl. u_core.u_core_reset. u_core.u_ring_reset. u_core.u_ring_chip_reset. \

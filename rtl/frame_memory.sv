@@ -292,7 +292,7 @@ module frame_memory
   logic end_complete;
 
   assign end_complete = update_writable_q && update_full_frame_q && !update_link_lost_q
-                        && end_fields.counts.lost_words == '0;
+                        && end_fields.counts.lost_words == '0 && !end_fields.unstarted;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -347,7 +347,7 @@ module frame_memory
         update_height <= start_fields.height;
       end
 
-      update_done <= take_end && update_writable_q;
+      update_done <= take_end && update_writable_q && !end_fields.unstarted;
       if (take_end) begin
         done_crc_r <= end_fields.crc_r;
         done_crc_g <= end_fields.crc_g;
@@ -371,6 +371,15 @@ module frame_memory
       lost_increment <= {7'd0, take_word && !write_go};
       clipped_increment <= take_end && end_fields.clipped;
       framing_increment <= take_start && update_open_q;
+    end
+  end
+
+  // the FIFO's outputs come from CLK registers, so they may change only in the time step of a
+  // rising CLK edge while this side is out of reset; checked at the end of the time step so that a
+  // chip reset, which reaches both sides in the same step, passes
+  always @(read_valid, read_entry) begin
+    if (rst_n) begin
+      assert final (clk);
     end
   end
 

@@ -24,7 +24,7 @@ module link_parser (
   output logic [71:0]      header_word,
   output logic             trailing_abort,
   output logic             trailing_update_end,
-  output logic             header_truncated,
+  output logic [1:0]       header_cuts,
   output logic [1:0]       unknown_count,
   output logic             lock_lost
 );
@@ -73,7 +73,7 @@ module link_parser (
   logic             header_follows_packet_next;
   logic             trailing_abort_next;
   logic             trailing_update_end_next;
-  logic             header_truncated_next;
+  logic [1:0]       header_cuts_next;
   logic [1:0]       unknown_count_next;
   logic             terminal_seen;
   logic             in_line;
@@ -106,7 +106,7 @@ module link_parser (
     header_follows_packet_next = header_follows_packet;
     trailing_abort_next = 1'b0;
     trailing_update_end_next = 1'b0;
-    header_truncated_next = 1'b0;
+    header_cuts_next = '0;
     unknown_count_next = '0;
     terminal_seen = 1'b0;
 
@@ -194,7 +194,7 @@ module link_parser (
         if (symbol_unknown[slot]) begin
           unknown_count_next = unknown_count_next + 2'd1;
         end else if (phase_next == PHASE_HEADER) begin
-          header_truncated_next = 1'b1;
+          header_cuts_next = header_cuts_next + 2'd1;
         end
 
         // only the first end of an update in a cycle counts, and one that
@@ -240,7 +240,7 @@ module link_parser (
       header_follows_packet <= 1'b0;
       trailing_abort <= 1'b0;
       trailing_update_end <= 1'b0;
-      header_truncated <= 1'b0;
+      header_cuts <= '0;
       unknown_count <= '0;
       lock_lost <= 1'b0;
     end else if (!symbol_valid) begin
@@ -256,7 +256,7 @@ module link_parser (
       header_complete <= 1'b0;
       trailing_abort <= 1'b0;
       trailing_update_end <= 1'b0;
-      header_truncated <= 1'b0;
+      header_cuts <= '0;
       unknown_count <= '0;
       lock_lost <= 1'b1;
     end else begin
@@ -277,7 +277,7 @@ module link_parser (
       header_follows_packet <= header_follows_packet_next;
       trailing_abort <= trailing_abort_next;
       trailing_update_end <= trailing_update_end_next;
-      header_truncated <= header_truncated_next;
+      header_cuts <= header_cuts_next;
       unknown_count <= unknown_count_next;
       lock_lost <= 1'b0;
     end

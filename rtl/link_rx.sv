@@ -22,7 +22,7 @@ module link_rx
   output logic             update_complete,
   output logic             update_abort,
   output logic             ecc_corrected_increment,
-  output logic [1:0]       header_error_increment,
+  output logic [2:0]       header_error_increment,
   output logic [2:0]       framing_error_increment
 );
 
@@ -51,7 +51,7 @@ module link_rx
   logic [71:0]      parse_header_word;
   logic             parse_trailing_abort;
   logic             parse_trailing_update_end;
-  logic             parse_header_truncated;
+  logic [1:0]       parse_header_cuts;
   logic [1:0]       parse_unknown_count;
   logic             parse_lock_lost;
 
@@ -132,7 +132,7 @@ module link_rx
     .header_word(parse_header_word),
     .trailing_abort(parse_trailing_abort),
     .trailing_update_end(parse_trailing_update_end),
-    .header_truncated(parse_header_truncated),
+    .header_cuts(parse_header_cuts),
     .unknown_count(parse_unknown_count),
     .lock_lost(parse_lock_lost)
   );
@@ -267,7 +267,7 @@ module link_rx
 
   // counts
   assign ecc_corrected_increment = decoded_corrected;
-  assign header_error_increment = 2'(decoded_uncorrectable) + 2'(parse_header_truncated);
+  assign header_error_increment = 3'(decoded_uncorrectable) + 3'(parse_header_cuts);
   assign framing_error_increment = 3'(update_abort) + 3'(parse_unknown_count) - 3'(abort_by_unknown);
 
 endmodule

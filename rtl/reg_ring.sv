@@ -250,9 +250,12 @@ module reg_ring
   end
 
   // crossings
+  // the handshakes take only the chip reset, because a ring reset asserted between their
+  // transfers would change a copy that the other side may be taking; the ring reset only
+  // holds back the status copy until the ring registers are out of reset
   config_sync u_config_sync (
     .rclk              (rclk),
-    .rclk_rst_n        (rst_n),
+    .rclk_rst_n        (chip_rst_n),
     .ring_config       (ring_config),
     .count_clear_write (count_clear_write),
     .bist_start_write  (bist_start_write),
@@ -269,7 +272,8 @@ module reg_ring
     .status         (status),
     .status_events  (status_events),
     .rclk           (rclk),
-    .rclk_rst_n     (rst_n),
+    .rclk_rst_n     (chip_rst_n),
+    .rclk_hold      (!rst_n),
     .status_copy    (status_copy),
     .events_arrived (events_arrived)
   );

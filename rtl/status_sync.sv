@@ -8,6 +8,7 @@ module status_sync
 
   input  logic                rclk,
   input  logic                rclk_rst_n,
+  input  logic                rclk_hold,
   output core_status_t        status_copy,
   output logic [IRQ_BITS-1:0] events_arrived
 );
@@ -59,7 +60,7 @@ module status_sync
 
   logic take;
 
-  assign take = request_seen != acknowledge_toggle;
+  assign take = (request_seen != acknowledge_toggle) && !rclk_hold;
 
   always_ff @(posedge rclk or negedge rclk_rst_n) begin
     if (!rclk_rst_n) begin

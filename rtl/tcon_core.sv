@@ -49,11 +49,19 @@ module tcon_core
   logic ring_chip_rst_n;
   logic ring_rst_n;
   logic link_rst_n;
-  logic fifo_write_rst_n;
-  logic fifo_read_rst_n;
+  logic link_reset_core;
   logic link_rst_n_async;
 
-  assign link_rst_n_async = rst_n && !link_reset_request;
+  // the link reset request crosses into CLK first, so that the FIFO read side is flushing
+  // before the write side's pointers are cleared
+  bit_sync u_link_reset_sync (
+    .clk   (clk),
+    .rst_n (clk_chip_rst_n),
+    .d     (link_reset_request),
+    .q     (link_reset_core)
+  );
+
+  assign link_rst_n_async = rst_n && !link_reset_core;
 
   reset_sync u_clk_chip_reset (
     .clk         (clk),
@@ -95,23 +103,6 @@ module tcon_core
     .rst_n       (link_rst_n)
   );
 
-  // either side's reset empties the update FIFO
-  reset_sync u_fifo_write_reset (
-    .clk         (lclk_root),
-    .rst_n_async (link_rst_n_async && core_rst_n),
-    .test_mode   (test_mode),
-    .rst_n_test  (rst_n),
-    .rst_n       (fifo_write_rst_n)
-  );
-
-  reset_sync u_fifo_read_reset (
-    .clk         (clk),
-    .rst_n_async (link_rst_n_async && core_rst_n),
-    .test_mode   (test_mode),
-    .rst_n_test  (rst_n),
-    .rst_n       (fifo_read_rst_n)
-  );
-
   logic [2:0] pclk_phase;
 
   // the status and configuration handshakes keep running through a core reset, so the ring
@@ -143,7 +134,7 @@ module tcon_core
   logic             update_complete;
   logic             update_abort;
   logic             ecc_corrected_increment;
-  logic [1:0]       header_error_increment;
+  logic [2:0]       header_error_increment;
   logic [2:0]       framing_error_increment;
 
   link_rx u_link_rx (
@@ -214,13 +205,15 @@ module tcon_core
   ) u_update_fifo (
     .test_mode   (test_mode),
     .wclk        (lclk_root),
-    .wrst_n      (fifo_write_rst_n),
+    .wrst_n      (link_rst_n),
     .write_valid (fifo_write_valid),
     .write_entry (fifo_write_entry),
     .write_space (fifo_write_space),
     .write_open  (fifo_write_open),
     .rclk        (clk),
-    .rrst_n      (fifo_read_rst_n),
+    .rrst_n      (clk_chip_rst_n),
+    .read_flush  (link_reset_core && !test_mode),
+    .read_discard (core_reset),
     .read_valid  (fifo_read_valid),
     .read_entry  (fifo_read_entry),
     .read_ready  (fifo_read_ready)

@@ -57,8 +57,10 @@ package tcon_pkg;
     logic [15:0] lost_words;
   } link_counts_t;
 
+  // unstarted marks the end of an update whose START entry was dropped
   typedef struct packed {
-    logic [5:0] unused;
+    logic [4:0] unused;
+    logic unstarted;
     logic clipped;
     link_counts_t counts;
     logic [15:0] crc_r;

@@ -14,6 +14,8 @@ module update_fifo
 
   input  logic                     rclk,
   input  logic                     rrst_n,
+  input  logic                     read_flush,
+  input  logic                     read_discard,
   output logic                     read_valid,
   output fifo_entry_t              read_entry,
   input  logic                     read_ready
@@ -46,6 +48,7 @@ module update_fifo
   logic [POINTER_WIDTH-1:0] write_gray_seen;
   logic                     read_open;
   logic                     read_load;
+  logic                     flush_seen;
   logic                     read_clk;
 
   wire  fifo_entry_t        storage [DEPTH];
@@ -60,7 +63,7 @@ module update_fifo
     .q(read_gray_seen)
   );
 
-  // the writer stays closed after any reset until the reader is out of reset too
+  // the writer stays closed after any reset, and through a core reset, until the reader is open
   bit_sync u_open_sync (
     .clk(wclk),
     .rst_n(wrst_n),
@@ -111,7 +114,12 @@ module update_fifo
     .q(write_gray_seen)
   );
 
-  assign read_load = (read_gray != write_gray_seen) && (!read_valid || read_ready);
+  // soft resets reach the read side as synchronous levels. A flush (link reset) follows the
+  // write side into reset: loads stop at once and the pointers return to zero at the second
+  // edge, by when the write side is in reset and no longer samples them. A discard (core reset)
+  // keeps the pointers, which the write side still samples, and empties the FIFO one entry per
+  // cycle so that the Gray pointer changes one bit at a time.
+  assign read_load = !read_flush && (read_gray != write_gray_seen) && (!read_valid || read_ready || read_discard);
 
   always_ff @(posedge rclk or negedge rrst_n) begin
     if (!rrst_n) begin
@@ -119,13 +127,21 @@ module update_fifo
       read_gray <= '0;
       read_valid <= 1'b0;
       read_open <= 1'b0;
+      flush_seen <= 1'b0;
     end else begin
-      read_open <= 1'b1;
-      if (read_load) begin
+      read_open <= !read_flush && !read_discard;
+      flush_seen <= read_flush;
+      if (read_flush) begin
+        read_valid <= 1'b0;
+        if (flush_seen) begin
+          read_pointer <= '0;
+          read_gray <= '0;
+        end
+      end else if (read_load) begin
         read_pointer <= read_pointer + 1'b1;
         read_gray <= binary_to_gray(read_pointer + 1'b1);
-        read_valid <= 1'b1;
-      end else if (read_ready) begin
+        read_valid <= !read_discard;
+      end else if (read_ready || read_discard) begin
         read_valid <= 1'b0;
       end
     end

@@ -21,7 +21,7 @@ module update_packer
   input  logic                   update_complete,
   input  logic                   update_abort,
   input  logic                   ecc_corrected_increment,
-  input  logic [1:0]             header_error_increment,
+  input  logic [2:0]             header_error_increment,
   input  logic [2:0]             framing_error_increment,
 
   output logic                   write_valid,
@@ -455,6 +455,7 @@ module update_packer
 
     end_fields = '0;
     end_fields.clipped = end_clipped;
+    end_fields.unstarted = !started;
     end_fields.counts = counts;
     end_fields.crc_r = crc_fresh ? 16'hFFFF : crc[47:32];
     end_fields.crc_g = crc_fresh ? 16'hFFFF : crc[31:16];
@@ -466,7 +467,9 @@ module update_packer
 
     write_entry.kind = ENTRY_STATUS;
     write_entry.payload = PAYLOAD_WIDTH'(status_fields);
-    if (close_ready && close_complete && started) begin
+    // a completed update ends with END even when its START was dropped, so that its CRCs and
+    // clipping flag reach the core
+    if (close_ready && close_complete) begin
       write_entry.kind = ENTRY_END;
       write_entry.payload = PAYLOAD_WIDTH'(end_fields);
     end else if (!close_ready && update_start) begin
@@ -479,5 +482,13 @@ module update_packer
   end
 
   assign write_valid = close_write || start_write || word_write || status_write;
+
+  // the FIFO's write-side outputs come from LCLK registers, so they may change only in the time
+  // step of a rising edge while the packer is out of reset
+  always @(write_open, write_space) begin
+    if (rst_n) begin
+      assert final (clk);
+    end
+  end
 
 endmodule

@@ -81,18 +81,18 @@ reason = "the chip reset pin is asserted asynchronously and released by the two 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_reg_ring.link_reset_request", "u_core.u_core_reset.stage2"]
-reason = "the link soft reset (CTRL.LINK_RESET, an RCLK flop) clears the link and both update FIFO reset_syncs, and the core reset (CLK) clears the FIFO write side reset_sync on LCLK; both assert asynchronously and are released on the receiving clock"
+from = ["u_core.u_link_reset_sync.stage2"]
+reason = "the link soft reset, once in CLK, clears the link reset_sync on LCLK, which resets the link receiver, the packer and the update FIFO's write side together; no LCLK register that they feed stays out of that reset, and the FIFO read side stops loading in the same CLK cycle and clears its pointers only at the next edge, so the write side's pointers jump while nothing samples them"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_update_fifo.write_gray", "u_core.u_update_fifo.write_pointer[4]", "u_core.u_update_fifo.read_gray", "u_core.u_update_fifo.read_pointer[4]"]
-reason = "update FIFO Gray pointers through gray_sync, LCLK to CLK and CLK to LCLK; synthesis keeps the Gray pointer's top bit in the binary pointer's top bit, which is the same value"
+reason = "update FIFO Gray pointers through gray_sync, LCLK to CLK and CLK to LCLK; synthesis keeps the Gray pointer's top bit in the binary pointer's top bit, which is the same value. The pointers jump only in a link reset, while the write side is in reset and the read side is flushing; a core reset empties the FIFO by advancing the read pointer one entry per cycle"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_update_fifo.read_open"]
-reason = "the FIFO read side's release level, through bit_sync into LCLK, keeps the write side closed until the reader is out of reset"
+reason = "the FIFO read side's open level, through bit_sync into LCLK, closes the write side at an LCLK edge through a core reset and keeps it closed after any reset until the reader is open"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -101,8 +101,8 @@ reason = "request and acknowledge toggles of the configuration handshake (RCLK t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_reg_ring.link_descramble", "u_core.u_reg_ring.core_reset_request"]
-reason = "ring register levels: LINK_CTRL.DESCRAMBLE into LCLK through bit_sync, and CTRL.CORE_RESET into CLK through the core reset sequencer's bit_sync"
+from = ["u_core.u_reg_ring.link_descramble", "u_core.u_reg_ring.core_reset_request", "u_core.u_reg_ring.link_reset_request"]
+reason = "ring register levels: LINK_CTRL.DESCRAMBLE into LCLK through bit_sync, CTRL.CORE_RESET into CLK through the core reset sequencer's bit_sync, and CTRL.LINK_RESET into CLK through u_link_reset_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -114,13 +114,13 @@ reason = "FIFO rows are read by the read register, whose clock gate opens only w
 scheme = "qualified"
 from = ["u_core.u_reg_ring.u_config_sync.held_config", "u_core.u_reg_ring.u_config_sync.held_count_clear", "u_core.u_reg_ring.u_config_sync.held_bist_start"]
 to = ["u_core.u_reg_ring.u_config_sync.timing_config", "u_core.u_reg_ring.u_config_sync.count_clear", "u_core.u_reg_ring.u_config_sync.bist_start"]
-reason = "the held configuration changes only with a new request toggle and stays until its acknowledge has crossed back, and the CLK side takes it only in the cycle when the synchronized request differs from the acknowledge"
+reason = "the held configuration changes only with a new request toggle and stays until its acknowledge has crossed back, and the CLK side takes it only in the cycle when the synchronized request differs from the acknowledge; the handshake takes only the chip reset, so a ring reset cannot change the held copy while it is taken"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_reg_ring.u_status_sync.snapshot", "u_core.u_reg_ring.u_status_sync.snapshot_events"]
 to = ["u_core.u_reg_ring.u_status_sync.status_copy", "u_core.u_reg_ring.u_status_sync.events_arrived"]
-reason = "the status snapshot and its events change only with a new request toggle and stay until its acknowledge has crossed back, and the RCLK side takes them only in the cycle when the synchronized request differs from the acknowledge"
+reason = "the status snapshot and its events change only with a new request toggle and stay until its acknowledge has crossed back, and the RCLK side takes them only in the cycle when the synchronized request differs from the acknowledge; the handshake takes only the chip reset, so a ring reset cannot turn the acknowledge back while a snapshot is changing"
 
 # the output pads drive the board's 10 pF, above the pad Liberty's max_capacitance of about 2.6 pF,
 # while the pads' delay tables reach 10 to 30 pF; each pad pin is held to its tables' range instead
