@@ -28,8 +28,8 @@ Findings before design
    * - DR2
      - An 8-entry FIFO holds both pointers at 13 in a burst when the core alone is reset. The read pointer restarts at 0, so the reader sees 13 entries in 8 slots and replays stale words and markers while the writer overwrites slots being read.
      - serious
-     - A reset of either side clears both pointers, and the write side stays closed until the read side's release has crossed back. The update in flight is dropped and counted.
-     - core-reset and link-reset runs, each in mid-burst with an update in the first cycle after release
+     - No pointer jumps while the other side samples it. A link reset clears the write pointers in the link domain's reset and the read pointers one CLK edge after the read side has stopped loading. A core reset empties the FIFO by advancing the read pointer one entry per cycle. The write side stays closed until the read side's open level has crossed back, and the update in flight is dropped and counted.
+     - core-reset and link-reset runs, each in mid-burst with an update in the first cycle after release, and the assertions on the FIFO's outputs at both sides
    * - DR3
      - A ring soft-reset bit that its own domain's reset clears lasts about 1 ns, less than the reset tree's insertion delay. A bit kept out of that reset stays set, the ring stays in bypass, and no ring write can reach it.
      - serious
@@ -38,7 +38,7 @@ Findings before design
    * - DR4
      - The link soft-reset bit and the reset synchronizer stages sit on the scan chains. A shift pattern that loads the asserting value resets every LCLK flop, which clears the west part of all six chains in the middle of a shift.
      - serious
-     - Under TEST_MODE each domain's reset is ``RST_N`` through a bypass mux in ``reset_sync``, and the soft resets have no effect.
+     - Under TEST_MODE each domain's reset is ``RST_N`` through a bypass mux in ``reset_sync``, and the soft resets reset nothing.
      - scan shift simulation on the final netlist, with ones and zeros through every flop
    * - DR5
      - The macro forbids any access in the cycle before and after an ``A_BIST_EN`` change. During a burst into band 0 the macro is written every 2.52 cycles and read by scanout every 32, so an access falls into that window and a good macro can be reported failing.

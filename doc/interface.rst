@@ -157,7 +157,7 @@ A packet header cut short by lock loss is dropped without a count.
      - 0xFE
      - end of update
 
-A control symbol with any other code is counted as a framing error and otherwise ignored, also inside a packet header or between a lead and its rectangle.
+A control symbol with any other code is counted as a framing error and otherwise ignored, also inside a packet header, between a lead and its rectangle, and in the discarded rest of an aborted update or an uncorrectable packet.
 Inside a line it aborts the update instead, and counts once.
 A packet header cut short by SS, LS, LE or EU counts in ``HEADER_ERRORS``, and that symbol is then processed as usual.
 
@@ -209,6 +209,7 @@ The 64-bit header word is ``{H7, H6, ..., H0}``.
 
 The early-transport lead carries TYPE 2 and no other meaning.
 It arms early transport for the next update rectangle, and an update rectangle packet that does not directly follow a lead packet (FILL and SR aside) is a normal update.
+Any other packet between them, an uncorrectable one included, or a cycle with ``LINK_LOCK`` low disarms the lead.
 
 Header ECC
 ----------
@@ -244,6 +245,7 @@ Update rectangles
 An update is a rectangle packet, H lines and an EU symbol.
 Each line is LS, two data symbols with the line's index within the rectangle (low byte first), the line's 2W pixel bytes, LE and the same index again.
 A pixel is sent low byte first as RGB565.
+The source sends no data symbol outside a packet header or a line, and no LS, LE or EU outside an update.
 SR and FILL may stand anywhere and are removed, but between the last pixel byte of one line and the first pixel byte of the next the source sends at least six and at most sixteen symbols, LE and LS sequences included.
 These bounds set the fastest word rate that the frame memory must absorb and the longest gap that early transport must allow for.
 
@@ -255,13 +257,15 @@ Clipping
   A rectangle is clipped to the frame.
   Pixels at x of 320 or more and lines at y of 240 or more are received, counted in the CRCs and discarded.
   A rectangle with X of 320 or more, Y of 240 or more, W of 0 or H of 0 writes nothing but is otherwise received as usual.
-  Every update that loses pixels to clipping counts once in ``CLIPPED`` when it ends with EU, and an aborted update does not count.
+  Every update that loses pixels to clipping counts once in ``CLIPPED`` when it ends with EU, also when the core discarded its words, but not when it ends while the core is in reset.
+  An update aborted on the link does not count.
 
 CRCs
   Three CRC-16 values are computed over each update, one per colour, over every pixel received (clipped ones included) in arrival order.
   The polynomial is x^16 + x^12 + x^5 + 1 (0x1021), the initial value 0xFFFF, bits MSB first, with no reflection and no final XOR.
   For each pixel eight bits enter each CRC: ``{R, 3'b000}``, ``{G, 2'b00}`` and ``{B, 3'b000}``.
   The values of the last update that ended with EU are read as ``CRC_R``, ``CRC_G`` and ``CRC_B``, also when the core discarded its words.
+  A reset of the core sets them to 0x0000, and an update that ends with EU while the core is in reset leaves them so.
 
 Completion
   An update completes at its EU symbol if every line arrived well framed.
@@ -269,9 +273,9 @@ Completion
   The core counts the completion in ``UPDATE_COUNT`` and sets a start request only when it read the update's packet after the end of the last reset of the core or MBIST and MBIST did not cut it, because only then did it write the update's words.
 
 Errors
-  The following abort an open update: a line start whose index is not the next one, a line end whose index differs from its line start, a line with more or fewer than 2W pixel bytes, a control symbol other than SR or FILL inside a line, an SS before EU, EU before H lines, and ``LINK_LOCK`` falling.
+  The following abort an open update: a line start whose index is not the next one, a line start after H lines, a line end whose index differs from its line start, a line with more or fewer than 2W pixel bytes, a control symbol other than SR or FILL inside a line, an SS before EU, EU before H lines, and ``LINK_LOCK`` falling.
   Each counts once in ``FRAMING_ERRORS``.
-  Words already written stay written.
+  Words already written stay written, and the pixels of a line that is cut short are written as well, its last partial word included.
   An aborted update does not complete and cannot make the frame valid.
   The link writes its error counts into the update FIFO within 32 LCLK cycles of the error, before LCLK may stop, so that they can be read over the ring while the link sleeps.
 
@@ -282,6 +286,7 @@ A full line of 320 pixels delivers one word per eight symbols, one word per 2.52
 The update FIFO between the link clock and the core clock is deep enough for the worst case that the framing rules allow, with scanout reads contending, so words are not lost on a conforming link.
 Words that arrive while the FIFO is full are discarded and counted in ``LOST_WORDS``, and their update cannot make the frame valid.
 Words that arrive while the core is in reset or in MBIST are treated the same way.
+Words that a reset empties from the update FIFO are not counted in ``LOST_WORDS``.
 
 Frame memory and the frame valid state
 ======================================
@@ -289,9 +294,9 @@ Frame memory and the frame valid state
 The frame memory holds one 320x240 frame.
 Its contents are undefined after power-up and all zero after MBIST.
 The chip keeps one state bit, ``STATUS.FRAME_VALID``.
-It is clear after a reset of the core and after MBIST, and while it is clear scanout sends black (``PIX`` = 0) on active pixels with the usual timing.
+It is clear after a reset of the core and after MBIST, and while it is clear scanout sends black (``PIX`` = 0), pixel by pixel, on active pixels with the usual timing.
 It is set when an update that covers the whole frame (X = 0, Y = 0, W = 320, H = 240) completes with no lost words, and when that update's packet was read by the core after the end of the last reset of the core or MBIST.
-Setting ``FRAME_VALID`` raises ``IRQ_STATUS.FRAME_VALID``.
+Every such update raises ``IRQ_STATUS.FRAME_VALID``, also when ``FRAME_VALID`` is already set.
 
 Panel timing
 ============
@@ -301,6 +306,7 @@ A line is ``H_ACTIVE`` pixels with ``DE`` high followed by ``H_BLANK`` pixels wi
 ``HSYNC`` is high for ``H_SYNC_WIDTH`` pixels from pixel ``H_ACTIVE + H_SYNC_START`` of the line, counting the first active pixel as 0.
 A frame is ``V_ACTIVE`` active lines followed by a vertical blank of whole lines.
 ``VSYNC`` is high for ``V_SYNC_WIDTH`` lines from line ``V_ACTIVE + V_SYNC_START`` of the frame, counting the first active line as 0, and changes at the first pixel of a line.
+``HSYNC`` ends at the end of the line and ``VSYNC`` at the next frame start at the latest.
 During blank lines ``DE`` is low.
 ``PIX`` is 0 whenever ``DE`` is low.
 Active line ``y`` shows frame lines 0 to ``V_ACTIVE`` - 1 and pixels 0 to ``H_ACTIVE`` - 1 from the frame memory.
@@ -310,9 +316,10 @@ Frame start
 
 The vertical blank lasts at least ``V_BLANK_MIN`` lines.
 After that, a new frame starts at the next line boundary when a start request is pending, and otherwise when the frame reaches ``LONGEST_INTERVAL`` lines (active and blank together).
+A ``LONGEST_INTERVAL`` below ``V_ACTIVE + V_BLANK_MIN`` acts as ``V_ACTIVE + V_BLANK_MIN``.
 With the defaults the frame rate therefore lies between 100 Hz (265 lines of 37.65 us) and 30 Hz (885 lines).
 
-A start request is set by the completion of an update, and by early transport as described below.
+A start request is set by the completion of an update, at most 16 core cycles after the capture of its EU, and by early transport as described below.
 A request set while a frame is active, or during the minimum blank, stays pending until the minimum blank ends and then starts a frame.
 A frame start clears the request.
 When a completion and the longest interval fall on the same line boundary, one frame starts.
@@ -332,7 +339,7 @@ At the default timing a full line arrives over the link in about 2.4 us and is s
 A frame that starts while such an update is still being written, with its request set, trails the update.
 The update is then marked as trailed, and its completion sets no request, because the trailing frame already shows all of it.
 The mark belongs to that update alone and ends with it, so a normal update that follows is handled as usual.
-If scanout reaches a line of the rectangle that has not been written yet (the source paused inside the update), the mark is removed and the completion sets a request as usual, so the torn frame is followed by a whole one.
+If scanout reaches the line that the update is writing, or a later line, before the update completes (the source paused inside the update), the mark is removed and the completion sets a request as usual, so the torn frame is followed by a whole one.
 
 While ``FRAME_VALID`` is clear there is no early transport.
 An update that follows a lead is then handled as a normal update, so the update that makes the frame valid is always followed by a frame that shows it.
@@ -356,7 +363,7 @@ Meeting requests
    * - A ring write to a timing register during a frame
      - Takes effect at the next frame start.
    * - ``BIST_CTRL.START`` during traffic
-     - Scanout reads and FIFO reads stop; MBIST runs; the words of any update in flight are discarded and counted in ``LOST_WORDS``; afterwards the frame is not valid until a whole-frame update that started after MBIST completes.
+     - Scanout reads and FIFO reads stop; MBIST runs; the words of any update in flight are discarded and counted in ``LOST_WORDS``; a held start request is kept; afterwards the frame is not valid until a whole-frame update that started after MBIST completes.
    * - ``BIST_CTRL.START`` while MBIST runs
      - Ignored.
    * - Completion of an update and the longest interval on one line boundary
@@ -418,6 +425,7 @@ A configuration register stores only its field's width and reads back what it st
 Counters are 16 bits, saturate at 0xFFFF and are cleared by ``CTRL.COUNT_CLEAR`` and by a reset of the core.
 Status values are read from copies in the ring's clock domain, which follow the core within 16 RCLK cycles.
 Configuration written over the ring reaches the core within 16 RCLK cycles, also after a reset of the core, and reaches the link domain while LCLK runs.
+``LINK_CTRL`` applies to the symbols captured from the third LCLK edge after the edge that samples the write's last data bit.
 
 .. list-table::
    :header-rows: 1
@@ -574,14 +582,14 @@ Configuration written over the ring reaches the core within 16 RCLK cycles, also
      - 9:0 one bit per macro (band), 1 = failed
 
 ``IRQ`` is high while any bit of ``IRQ_STATUS`` is set whose ``IRQ_ENABLE`` bit is set.
-LINK_ERROR is set whenever ``HEADER_ERRORS``, ``FRAMING_ERRORS`` or ``LOST_WORDS`` increases.
+``IRQ_STATUS.LINK_ERROR`` is set by every header error, framing error and lost word, also when its counter stays at 0xFFFF.
 
 Memory test
 ===========
 
 Writing ``BIST_CTRL.START`` runs March C- on all ten macros at the core clock: w0 up or down, then r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, and r0, ten operations per word over all 2048 words of each macro, 20,480 cycles a macro.
-The engines run at once, each testing its macros in turn, so the whole test takes 20,480 cycles times the number of macros per engine, plus a few guard cycles, within 42,000 cycles.
-While MBIST runs ``STATUS.BIST_BUSY`` is set, scanout timing continues with ``PIX`` at 0, and link words are discarded and counted.
+The engines run at once, each testing its macros in turn, so the whole test takes 20,480 cycles times the number of macros per engine, plus at most 32 guard cycles, within 42,000 cycles.
+While MBIST runs ``STATUS.BIST_BUSY`` is set, ``STATUS.FRAME_VALID`` keeps its value, scanout timing continues with ``PIX`` at 0, and link words are discarded and counted.
 At the end ``BIST_STATUS.DONE`` and ``IRQ_STATUS.BIST_DONE`` are set, ``BIST_FAIL`` holds one bit for each macro that returned a wrong word, and ``FRAME_VALID`` is clear.
 A new start clears ``DONE``, ``FAIL`` and ``BIST_FAIL``.
 
@@ -601,21 +609,23 @@ Each clock domain has its own reset, asserted asynchronously and released synchr
      - every domain; ``RING_OUT`` 0, ``PCLK`` and the east outputs 0
    * - Core (CLK)
      - ``CTRL.CORE_RESET`` = 1
-     - applied and released at a falling edge of ``PCLK``, so ``PCLK`` never has a short pulse; while it lasts ``PCLK`` and the east outputs are 0; scanout timing, counters, status, ``FRAME_VALID`` and MBIST results are cleared; the update FIFO is emptied, the link side drops and counts words until the core has left reset, and an update in flight is aborted
+     - applied and released at a falling edge of ``PCLK``, so ``PCLK`` never has a short pulse; while it lasts ``PCLK`` and the east outputs are 0; scanout timing, counters, status, ``FRAME_VALID`` and MBIST results are cleared; the update FIFO is emptied, with the words that the link writes in the three LCLK cycles that the reset takes to reach it, and the link side then drops and counts words until the core has left reset; an update in flight is aborted; link errors made meanwhile, like the words dropped, are counted after the release
    * - Link (LCLK)
      - ``CTRL.LINK_RESET`` = 1
      - link receiver, packer and the FIFO's write side; the FIFO is emptied; error counts not yet written into the FIFO are lost; an update in flight is aborted, and the core counts it once in ``FRAMING_ERRORS`` when it reads the next packet start; symbols are ignored until the release; the frame memory, scanout and the frame valid state are not touched
    * - Ring (RCLK)
      - ``CTRL.RING_RESET`` written 1
-     - a pulse of 16 RCLK cycles returns every ring register to its reset value; frames pass unchanged meanwhile; the next frame that starts after the pulse is served
+     - every ring register returns to its reset value and ``IRQ`` falls; frames pass unchanged during the 16-cycle pulse that follows
 
 ``CORE_RESET`` and ``LINK_RESET`` hold their domain in reset for as long as they are 1.
 When the core reset is applied, ``PCLK`` and the east outputs go to 0 at that falling edge of ``PCLK``, 47 ns after its rising edge, which is outside the panel's sampling window.
 Words of an update that reach the core after its reset ends, without that update's packet start, are discarded and counted in ``LOST_WORDS``, and the update does not count in ``FRAMING_ERRORS``.
-The write that sets ``CTRL.RING_RESET`` is acknowledged, and the 16-cycle pulse starts at the edge after its last data bit.
+The write that sets ``CTRL.RING_RESET`` is acknowledged.
+The ring registers return to their reset values, and ``IRQ`` falls, right after the edge that samples the write's last data bit.
+A frame whose START bit is sampled at one of the next 16 edges of ``RCLK`` passes unchanged, and one sampled at the 17th edge or later is served.
 A ring write that clears ``CORE_RESET`` releases the core at the next falling edge of ``PCLK``, so ``PCLK`` first rises four CLK cycles after the release.
 After ``RST_N`` rises, the ring serves a frame whose START bit is sampled at the fourth rising edge of ``RCLK`` or later.
 The link accepts an update whose first symbol is captured at the sixth rising edge of ``LCLK`` or later, with CLK running, because the FIFO's write side opens only after the core side's release has been synchronized back.
 After ``CTRL.LINK_RESET`` is cleared the same count of ``LCLK`` edges applies from the edge at which the link's reset synchronizer sees the release.
-After the ring's own soft reset, the first frame whose START bit is sampled after the pulse is served.
-Under ``TEST_MODE`` every domain's reset comes from ``RST_N`` alone and the soft resets have no effect.
+Under ``TEST_MODE`` every domain's reset comes from ``RST_N`` alone and the soft resets reset nothing.
+A write of ``CTRL.RING_RESET`` still runs the 16-cycle pulse, during which frames pass unchanged.

@@ -181,7 +181,7 @@ Decisions for the specification
 ===============================
 
 The models had to fix the following rules, and the specification must state them.
-Decisions 3, 4 and 6 go beyond the present text of Lemongrass-TCON interface, Early transport, and decision 10 beyond Lemongrass-TCON plan, Memory BIST, step 2.
+Decision 10 goes beyond the present text of Lemongrass-TCON plan, Memory BIST, step 2.
 
 1. The early-transport start request of an update is set by the first write of a word on line ``Y + ET_MARGIN`` or below.
    An update of ``ET_MARGIN`` lines or fewer sets none, and its completion starts its frame.
@@ -191,17 +191,18 @@ Decisions 3, 4 and 6 go beyond the present text of Lemongrass-TCON interface, Ea
 3. An open update is trailed when a frame starts while the update has early transport and its start request has been set, whatever started that frame.
    The mark belongs to that update alone and ends with it.
    The completion of a trailed update sets no start request, also when the trailed frame ended before the update's end entry was read, because that frame has already shown every word.
-4. When scanout reads a word inside the rectangle of the open trailed update that the update has not yet written, the update loses its trailed mark and its completion sets a start request as usual.
-   The RTL compares the read address with the write position of the open update.
+4. When scanout reaches the line that the open trailed update is writing, or a later line, before the update completes, the update loses its trailed mark and its completion sets a start request as usual.
+   The RTL compares the scanout line with the line of the last word written, where the model compares word positions.
 5. Completions and early requests that arrive during an active frame or during the minimum blank are held and start one frame when the minimum blank ends, and a frame start clears them.
    A completion in the cycle of a frame start may be ordered either way, because the model checks both orders.
 6. While the frame is not valid, an update is handled as a normal update even after an early-transport lead, so it neither sets an early request nor is trailed.
    The completion that sets ``FRAME_VALID`` always sets a start request.
-   ``FRAME_VALID`` is sampled at each frame start, and a frame that starts while it is clear is black throughout.
+   Scanout applies ``FRAME_VALID`` to each active pixel as it leaves, so a frame during which ``FRAME_VALID`` is set is black up to that point and shows the frame memory after it.
 7. ``FRAME_VALID`` is set only at the end of a whole-frame update whose start entry was read after the last reset or MBIST ended.
    Word and end entries read while no update is open are discarded.
-8. At an MBIST start the core drops the open update and clears held start requests, and the frame in progress turns black.
-   A reset of the core leaves the same state as the end of MBIST, with the frame not valid.
+8. At an MBIST start the core drops the open update and keeps held start requests, and the frame in progress turns black.
+   The frame that such a request starts is black.
+   A reset of the core leaves the frame not valid, as the end of MBIST does, and also clears held start requests.
 9. A write that meets a read on the same macro waits exactly one cycle.
    It is never held twice in a row because reads are at least two cycles apart, and with back-to-back reads on one macro the writes would starve (variant ``ar-back-to-back-reads``).
    The FIFO read side then takes no entry for at most one cycle in functional mode.
@@ -220,6 +221,8 @@ It has no horizontal blank, starts frames on a word period instead of a line bou
 FIFO overflow is left out by letting the link wait when the FIFO is full.
 The arbitration stall and the pipeline from the FIFO to the macro pins are folded into the FIFO delay, and the band a word belongs to plays no part.
 The only reset is the initial state.
+Two rules of ``frame_order`` differ from the chip.
+It clears held start requests at an MBIST start, where the chip keeps them (decision 8), and it samples the frame valid state at each frame start and blanks the whole frame, where the chip blanks pixel by pixel (decision 6).
 
 ``arbiter`` has one channel with two macros and one BIST engine, and the other channel and the remaining engines repeat it.
 It carries only word entries, because the handling of start and end entries is in ``frame_order``.

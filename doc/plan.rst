@@ -220,8 +220,11 @@ The bound of 11.1 ns is one LCLK period, the shorter of the two periods at the u
    * - Link settings (``LINK_CTRL.DESCRAMBLE``)
      - RCLK, LCLK
      - ``bit_sync``
-   * - Soft resets
-     - RCLK, CLK and LCLK
+   * - Link reset request (``CTRL.LINK_RESET``)
+     - RCLK, CLK
+     - ``bit_sync``, whose output resets the link domain (below)
+   * - Link reset
+     - CLK, LCLK
      - asynchronous assertion, release through ``reset_sync``
 
 The ``mbist`` mode uses the functional clocks, port budgets and exceptions.
@@ -239,7 +242,10 @@ Resets
 ======
 
 Each domain has a reset of its own, asserted asynchronously by ``RST_N`` low or by the domain's soft reset and released through a ``reset_sync`` of two flops on the domain's clock.
-Under TEST_MODE the output of each ``reset_sync`` is ``RST_N`` itself, taken through a mux in the wrapper, and the soft resets have no effect, so that shifting cannot reset the chains.
+A soft reset never changes a register that another domain samples while that domain stays out of reset.
+The link reset request is therefore taken into CLK first (``u_link_reset_sync``), and its CLK copy resets the link domain, so that the FIFO read side is already flushing when the write side's pointers clear.
+Under TEST_MODE the output of each ``reset_sync`` is ``RST_N`` itself, taken through a mux in the wrapper, and the soft resets reset nothing, so that shifting cannot reset the chains.
+A write of ``CTRL.RING_RESET`` still runs the ring's 16-cycle pulse, during which frames pass unchanged.
 No port accepts a transfer while the logic behind it is in reset.
 The link input drops symbols, the FIFO write side drops and counts words, and the ring forwards frames unchanged.
 
@@ -247,9 +253,15 @@ The core soft reset is applied and released by the core reset sequencer at the e
 The sequencer is reset only by ``RST_N``.
 After a chip reset it keeps the core in reset until the next phase 4, so PCLK starts with a full high phase four CLK cycles after the release.
 
-Both pointers of the update FIFO reset when either side is reset, because pointers reset on one side only would replay or tear entries.
-The write side reset is fed from the link reset or the core reset, and the read side reset from the core reset or the link reset, each through a ``reset_sync`` on that side.
-The write side stays closed until the read side's release has been synchronized back.
+The update FIFO's pointers change only at their own side's clock edge, and a jump of a pointer is never sampled by the other side.
+The write side takes the link reset, which resets the receiver and the packer in the same way.
+The read side takes only ``RST_N`` asynchronously, and the two soft resets as levels on CLK:
+
+- A link reset flushes it. It stops loading in the cycle in which the CLK copy of the request rises, and clears its pointers at the next edge, by when the write side is in reset. The frame memory therefore takes either a whole entry or none.
+- A core reset makes it discard entries, one per CLK cycle, so that its Gray pointer still changes by one bit at a time, and drops its open level. The write side keeps running and closes at an LCLK edge once the open level has crossed, so the packer's view of ``write_open`` and ``write_space`` changes only at LCLK edges. The words that reach the FIFO in the three LCLK cycles before it closes are emptied with it, uncounted.
+
+The write side stays closed until the read side's open level has been synchronized back.
+An update whose START entry was dropped, by a core reset or a full FIFO, still closes with an END entry, which is marked unstarted so that the core takes its CRCs and clipping flag but does not count it or set a start request.
 
 The soft reset of the ring is a pulse of 16 RCLK cycles from a counter that only ``RST_N`` clears.
 A ring register that resets the ring would otherwise clear itself within the reset tree's insertion delay, or stay set with no way to clear it.
@@ -269,12 +281,12 @@ A ring register that resets the ring would otherwise clear itself within the res
      - reset, ``RING_OUT`` at 0, ring soft-reset counter cleared
    * - Core (``CTRL.CORE_RESET``)
      - CLK
-     - scanout timing, counters, status, ``FRAME_VALID`` and BIST results cleared, PCLK and east outputs at 0, FIFO read side reset, timing restarts at the first line of a vertical blank
-     - receiver and packer keep running, FIFO write side reset and closed until the core's release has crossed back, words meanwhile dropped and counted in the next END or STATUS entry, the update in flight cannot complete because its START entry is lost
+     - scanout timing, counters, status, ``FRAME_VALID`` and BIST results cleared, PCLK and east outputs at 0, FIFO read side discarding and closed, timing restarts at the first line of a vertical blank
+     - receiver, packer and FIFO write side keep running, the write side closed until the core's release has crossed back, words meanwhile dropped and counted in the next END or STATUS entry, the update in flight is not counted because its START entry is lost
      - ring registers kept, status copies follow the cleared values within 16 RCLK cycles, the configuration handshake reloads the core's copy after the release
    * - Link (``CTRL.LINK_RESET``)
      - LCLK
-     - frame memory, scanout and ``FRAME_VALID`` kept, FIFO read side reset, the update left open is counted once in ``FRAMING_ERRORS`` when the next START entry is read
+     - frame memory, scanout and ``FRAME_VALID`` kept, FIFO read side flushed, the update left open is counted once in ``FRAMING_ERRORS`` when the next START entry is read
      - receiver, packer and FIFO write side reset, symbols ignored until the release, link counts not yet sent are lost
      - ring registers kept, ``LINK_CTRL`` sampled again once LCLK runs
    * - Ring (``CTRL.RING_RESET``)
@@ -283,9 +295,10 @@ A ring register that resets the ring would otherwise clear itself within the res
      - nothing reset, a held link reset is released, ``DESCRAMBLE`` returns to 1
      - all ring registers at their reset values, ``IRQ`` low, frames pass unchanged during the pulse
 
-The handshakes use a request toggle and an acknowledge toggle, and each side restarts from the reset state, so a reset of one side either completes or repeats the transfer in flight, and the sender sends again continuously, so no transfer waits for an acknowledge that cannot come.
+The handshakes use a request toggle and an acknowledge toggle and take only the chip reset, because a ring reset between their transfers could change a copy while the other side takes it.
+The ring reset holds back the status take while it lasts, and the sender sends again continuously, so the copies follow within 16 RCLK cycles.
 The interface (Resets) states the edge after each release from which the link and the ring serve again.
-After the core's release the FIFO write side reopens within 2 CLK and 3 LCLK cycles, about 57 ns.
+The FIFO read side opens one CLK cycle before the core's release, so the write side reopens within 3 LCLK cycles of the release, about 33 ns.
 An update whose packet start arrives in the first LCLK cycle after the release is written in full, because its START entry cannot reach the FIFO sooner than eight LCLK cycles (89 ns) later, three for the header and five for the link pipeline.
 
 Units
@@ -802,7 +815,7 @@ The second stage of each synchronizer follows its first, so that no chain ends o
 A lockup latch (``sg13g2_dllrq_1``) joins two parts of a chain whose clocks come from different roots, which happens where a chain leaves the LCLK root in the west strip and where it enters or leaves the RCLK root in the east strip.
 The latches are placed beside the launching flop when the chain is stitched, before the tree is built, and are the only cells between roots.
 
-In shift mode TEST_MODE = 1 fixes the clock muxes and the reset bypass, and the soft resets are disabled.
+In shift mode TEST_MODE = 1 fixes the clock muxes and the reset bypass, and the soft resets reset nothing (see `Resets`_).
 Capture paths between the former domains are timed with SCAN_EN left free, as described under `Modes and constraints`_.
 The macro contents are undefined after scan test, because the per-macro input registers and the BIST pins take chain values during shift.
 
