@@ -232,3 +232,79 @@ Hold between consecutive chain flops (on one gate, on different gates of one roo
      - Hold is now also repaired in the shift constraints at the clock tree step. The margins are derived from one routed netlist timed with sign-off's constraints of each mode, OCV included, once with the stage's estimate and once with sign-off's extraction.
      - Run 13's correlation of flow and sign-off hold slack in func and shift, and hold in every mode and corner at sign-off
 
+
+Review of the reset change
+==========================
+
+The changed Resets section, the Crossings table and the table of what each reset does were reviewed by reading the requirements and the changed plan and working cases through them cycle by cycle across CLK, LCLK and RCLK.
+A link reset alone in a full-rate burst, a link reset while LCLK is stopped and released before it runs again, both soft resets together in either order, the reopening figures after a core reset, a chip reset in the middle of each soft reset and transfer, a ring reset during a configuration transfer, and scan shift were worked and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR31
+     - A core reset reaches the FIFO write side through the read side's open level, one CLK cycle, the 11.1 ns bound and two LCLK stages, up to 44.4 ns. Words and END or STATUS entries that the link writes in those four LCLK cycles are emptied with the FIFO and never counted, and the plan said three cycles.
+     - serious
+     - Not changed in the design. A reset that crosses into another clock has no exact boundary, and counting every entry that the read side discards, as proposed, would also count the words that were in the FIFO when the reset began, which the interface empties without a count. The interface and the plan now state the window of up to four LCLK cycles and that its words and link counts are not counted.
+     - core_reset run (LOST_WORDS after a reset in mid-burst); the window itself is not measured
+   * - DR32
+     - A core reset held across the end of an update and a link sleep would lose the END and STATUS entries, with their lost-word counts, CRCs and clipping flag, if they were written into a FIFO whose read side discards.
+     - minor
+     - Holds outside the window of DR31. While the write side is closed the packer writes no entry. It keeps its counts until the FIFO reopens after the release and LCLK runs, and it drops the close of an update that ends meanwhile, so the CRCs keep the 0x0000 of the reset, as the interface states.
+     - core_reset run
+   * - DR33
+     - After a core reset in the middle of an update whose START entry was read, the END entry arrives unmarked at a core whose update state was cleared, and the plan did not say whether the core counts it.
+     - minor
+     - Holds in the design: the frame memory counts an END entry only for an update that it opened after its last reset or MBIST. The plan now states the rule for marked and unmarked END entries.
+     - core_reset run (update count and frame start after a reset in mid-update)
+   * - DR34
+     - A BIST start that the configuration handshake takes while the core is in reset would be consumed by an MBIST control in reset, and software waiting for BIST_DONE would hang.
+     - minor
+     - No change. The ring ignores ``BIST_CTRL.START`` while ``CTRL.CORE_RESET`` is 1, as the interface states, and a start written after the write that clears it reaches the core at least one ring frame later, after the release.
+     - mbist run
+   * - DR35
+     - A core reset during March C- clears the MBIST control a few nanoseconds after a CLK edge at which an engine made an access, so ``A_BIST_EN`` falls in the cycle after an access, which the macro forbids.
+     - serious
+     - Open. The change adds no function, and this behaviour is older than it. After such a reset ``FRAME_VALID`` is clear and the next whole-frame update rewrites every word before it is shown, so only the macro's contents are at risk. The proposed fix, ``A_BIST_EN`` from a flop that only ``RST_N`` resets, is listed for the next change of the MBIST control.
+     - not covered: no run applies a core reset during MBIST
+   * - DR36
+     - Under TEST_MODE the FIFO read side would still take the soft reset requests, which the reset synchronizers' bypass does not reach, and could flush or discard while the write side keeps its pointers.
+     - serious
+     - Holds in the design: the core reset sequencer ignores its request under TEST_MODE, and the CLK copy of the link reset request is gated with TEST_MODE at the read side. The plan now says so.
+     - not covered by a run; the gating is in the core's reset logic
+   * - DR37
+     - With ``-ignore_clock_latency`` the 11.1 ns bound leaves out the clock spreads at both ends (0.375 and 0.445 ns at the slow corner in run 13), so two bits of a Gray pointer could arrive more than one LCLK period apart if one path took the whole bound.
+     - serious
+     - Open. The bound is release 1.0's and this change does not alter it. The pointer paths are short and lie inside the west strip, far below the bound, but no check holds them to a tighter figure.
+     - sign-off crossings and timing at the slow and fast corners (the bound only)
+   * - DR38
+     - The Crossings table no longer listed the core reset request, RCLK to CLK.
+     - minor
+     - The row is back: ``bit_sync`` in the core reset sequencer.
+     - sign-off crossings, which list it with the ring register levels
+   * - DR39
+     - The plan did not say which reset clears ``u_link_reset_sync``. Cleared by a core reset, it would release a link reset that ``CTRL.LINK_RESET`` still holds.
+     - minor
+     - Holds in the design: only ``RST_N`` resets it. The plan now says so.
+     - link_reset run
+   * - DR40
+     - The plan did not say how long the flush ignores the write pointer's synchronizer or whether it overrides the discard. A flush that cleared the read pointers once, during a discard, would let the discard step past a write pointer that has just returned to zero and replay up to 15 stale entries.
+     - minor
+     - Holds in the design: the flush holds the read pointers at zero and stops loading for as long as the request is high, at least one ring frame, and overrides the discard. The plan now states both.
+     - link_reset run, and the assertion on the FIFO's outputs into the frame memory
+   * - DR41
+     - The new rules that a soft reset never changes a register that another domain samples and that a jumping pointer is never sampled were false as written, since the read side's synchronizer keeps sampling the write pointer while it clears, and nothing bounded the write side's reset within the one CLK period before the read pointers cleared.
+     - minor
+     - The rules now say that the value is not used while it jumps. The read pointers clear two CLK edges (23.5 ns) after the flush begins, which covers the 11.1 ns bound and the LCLK reset tree.
+     - link_reset run
+   * - DR42
+     - After a ring reset the status take resumes with the copy loaded before the pulse, so the current status follows only about five RCLK cycles after it, and an event from before the reset sets ``IRQ_STATUS`` after it. The plan stated neither.
+     - minor
+     - The plan and the interface now state both.
+     - ring_reset run

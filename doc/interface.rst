@@ -609,7 +609,7 @@ Each clock domain has its own reset, asserted asynchronously and released synchr
      - every domain; ``RING_OUT`` 0, ``PCLK`` and the east outputs 0
    * - Core (CLK)
      - ``CTRL.CORE_RESET`` = 1
-     - applied and released at a falling edge of ``PCLK``, so ``PCLK`` never has a short pulse; while it lasts ``PCLK`` and the east outputs are 0; scanout timing, counters, status, ``FRAME_VALID`` and MBIST results are cleared; the update FIFO is emptied, with the words that the link writes in the three LCLK cycles that the reset takes to reach it, and the link side then drops and counts words until the core has left reset; an update in flight is aborted; link errors made meanwhile, like the words dropped, are counted after the release
+     - applied and released at a falling edge of ``PCLK``, so ``PCLK`` never has a short pulse; while it lasts ``PCLK`` and the east outputs are 0; scanout timing, counters, status, ``FRAME_VALID`` and MBIST results are cleared; the update FIFO is emptied, with what the link writes into it in the up to four LCLK cycles that the reset takes to reach the link side (those words and the link errors sent with them are not counted), and the link side then drops and counts words until the core has left reset; an update in flight is aborted; link errors made meanwhile, like the words dropped, are counted after the release
    * - Link (LCLK)
      - ``CTRL.LINK_RESET`` = 1
      - link receiver, packer and the FIFO's write side; the FIFO is emptied; error counts not yet written into the FIFO are lost; an update in flight is aborted, and the core counts it once in ``FRAMING_ERRORS`` when it reads the next packet start; symbols are ignored until the release; the frame memory, scanout and the frame valid state are not touched
@@ -623,6 +623,7 @@ Words of an update that reach the core after its reset ends, without that update
 The write that sets ``CTRL.RING_RESET`` is acknowledged.
 The ring registers return to their reset values, and ``IRQ`` falls, right after the edge that samples the write's last data bit.
 A frame whose START bit is sampled at one of the next 16 edges of ``RCLK`` passes unchanged, and one sampled at the 17th edge or later is served.
+Core events that had not reached ``IRQ_STATUS`` when the ring reset was written set it after the pulse.
 A ring write that clears ``CORE_RESET`` releases the core at the next falling edge of ``PCLK``, so ``PCLK`` first rises four CLK cycles after the release.
 After ``RST_N`` rises, the ring serves a frame whose START bit is sampled at the fourth rising edge of ``RCLK`` or later.
 The link accepts an update whose first symbol is captured at the sixth rising edge of ``LCLK`` or later, with CLK running, because the FIFO's write side opens only after the core side's release has been synchronized back.

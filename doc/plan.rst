@@ -220,6 +220,9 @@ The bound of 11.1 ns is one LCLK period, the shorter of the two periods at the u
    * - Link settings (``LINK_CTRL.DESCRAMBLE``)
      - RCLK, LCLK
      - ``bit_sync``
+   * - Core reset request (``CTRL.CORE_RESET``)
+     - RCLK, CLK
+     - ``bit_sync`` in the core reset sequencer
    * - Link reset request (``CTRL.LINK_RESET``)
      - RCLK, CLK
      - ``bit_sync``, whose output resets the link domain (below)
@@ -242,8 +245,8 @@ Resets
 ======
 
 Each domain has a reset of its own, asserted asynchronously by ``RST_N`` low or by the domain's soft reset and released through a ``reset_sync`` of two flops on the domain's clock.
-A soft reset never changes a register that another domain samples while that domain stays out of reset.
-The link reset request is therefore taken into CLK first (``u_link_reset_sync``), and its CLK copy resets the link domain, so that the FIFO read side is already flushing when the write side's pointers clear.
+A soft reset never changes a value that a register of another domain uses while that register is out of reset.
+The link reset request is therefore taken into CLK first (``u_link_reset_sync``, which only ``RST_N`` resets), and its CLK copy resets the link domain, so that the FIFO read side is already flushing when the write side's pointers clear.
 Under TEST_MODE the output of each ``reset_sync`` is ``RST_N`` itself, taken through a mux in the wrapper, and the soft resets reset nothing, so that shifting cannot reset the chains.
 A write of ``CTRL.RING_RESET`` still runs the ring's 16-cycle pulse, during which frames pass unchanged.
 No port accepts a transfer while the logic behind it is in reset.
@@ -253,15 +256,17 @@ The core soft reset is applied and released by the core reset sequencer at the e
 The sequencer is reset only by ``RST_N``.
 After a chip reset it keeps the core in reset until the next phase 4, so PCLK starts with a full high phase four CLK cycles after the release.
 
-The update FIFO's pointers change only at their own side's clock edge, and a jump of a pointer is never sampled by the other side.
+The update FIFO's pointers change only at their own side's clock edge, and each side ignores the other's pointer while it jumps.
 The write side takes the link reset, which resets the receiver and the packer in the same way.
 The read side takes only ``RST_N`` asynchronously, and the two soft resets as levels on CLK:
 
-- A link reset flushes it. It stops loading in the cycle in which the CLK copy of the request rises, and clears its pointers at the next edge, by when the write side is in reset. The frame memory therefore takes either a whole entry or none.
-- A core reset makes it discard entries, one per CLK cycle, so that its Gray pointer still changes by one bit at a time, and drops its open level. The write side keeps running and closes at an LCLK edge once the open level has crossed, so the packer's view of ``write_open`` and ``write_space`` changes only at LCLK edges. The words that reach the FIFO in the three LCLK cycles before it closes are emptied with it, uncounted.
+- A link reset flushes it for as long as the CLK copy of the request is high, at least one ring frame, and the flush overrides a discard. The read side stops loading, and so ignores the write pointer's synchronizer, in the cycle in which the level rises, and clears its pointers two CLK edges later (23.5 ns). The write side's reset has arrived by then, within the 11.1 ns bound and the LCLK reset tree's insertion delay. The frame memory therefore takes either a whole entry or none.
+- A core reset makes it discard entries, one per CLK cycle, so that its Gray pointer still changes by one bit at a time, and drops its open level. The write side keeps running and closes at an LCLK edge once the open level has crossed, so the packer's view of ``write_open`` and ``write_space`` changes only at LCLK edges. What reaches the FIFO in the up to four LCLK cycles before it closes (one CLK cycle, the 11.1 ns bound and two LCLK cycles) is emptied with it, so those words and the link counts of an END or STATUS entry written then are not counted.
 
+Under TEST_MODE neither request reaches the read side: the sequencer ignores the core reset request, and the CLK copy of the link reset request is gated at the read side.
 The write side stays closed until the read side's open level has been synchronized back.
-An update whose START entry was dropped, by a core reset or a full FIFO, still closes with an END entry, which is marked unstarted so that the core takes its CRCs and clipping flag but does not count it or set a start request.
+An update whose START entry was dropped, by a core reset or a full FIFO, still closes with an END entry, which is marked unstarted.
+The core counts an END entry, sets a start request and can set ``FRAME_VALID`` only when the entry is not so marked and the core read the update's START entry after the end of its last reset or MBIST; any other END entry gives only its CRCs and its clipping flag.
 
 The soft reset of the ring is a pulse of 16 RCLK cycles from a counter that only ``RST_N`` clears.
 A ring register that resets the ring would otherwise clear itself within the reset tree's insertion delay, or stay set with no way to clear it.
@@ -296,7 +301,8 @@ A ring register that resets the ring would otherwise clear itself within the res
      - all ring registers at their reset values, ``IRQ`` low, frames pass unchanged during the pulse
 
 The handshakes use a request toggle and an acknowledge toggle and take only the chip reset, because a ring reset between their transfers could change a copy while the other side takes it.
-The ring reset holds back the status take while it lasts, and the sender sends again continuously, so the copies follow within 16 RCLK cycles.
+The sender sends again continuously, so the copies follow within 16 RCLK cycles.
+The ring reset holds back the status take while it lasts, so the first copy after the pulse can be older and the current one follows within about five RCLK cycles, and events that had not reached ``IRQ_STATUS`` before the reset set it after the pulse.
 The interface (Resets) states the edge after each release from which the link and the ring serve again.
 The FIFO read side opens one CLK cycle before the core's release, so the write side reopens within 3 LCLK cycles of the release, about 33 ns.
 An update whose packet start arrives in the first LCLK cycle after the release is written in full, because its START entry cannot reach the FIFO sooner than eight LCLK cycles (89 ns) later, three for the header and five for the link pipeline.
