@@ -278,6 +278,8 @@ Errors
   Words already written stay written, and the pixels of a line that is cut short are written as well, its last partial word included.
   An aborted update does not complete and cannot make the frame valid.
   The link writes its error counts into the update FIFO within 32 LCLK cycles of the error, before LCLK may stop, so that they can be read over the ring while the link sleeps.
+  While the FIFO cannot take them (the core in reset or in MBIST, or the FIFO full), the link keeps the counts and writes them once it can, which needs LCLK to run.
+  It keeps up to 15 corrected headers, 15 header errors and 15 framing errors meanwhile, and further ones of each kind are not counted.
 
 Word rate and overflow
 ----------------------

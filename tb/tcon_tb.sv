@@ -663,7 +663,14 @@ class tcon_bench extends tcon_reference;
     counted = packet_phase == 4 || (packet_phase == 0 && end_phase == 0);
     excluded = packet_phase == 2 || (packet_phase <= 1 && end_phase >= 2);
 
-    // a core in reset may drop the end entry, which the specification leaves open
+    // an end captured while the core is held is dropped with the words, so the CRCs keep their
+    // reset value and CLIPPED does not count it
+    if (disrupt_kind == DISRUPT_RESET && end_phase == 2) begin
+      note($sformatf("update %0d ends while the core is held", id));
+      return;
+    end
+
+    // an end captured at either edge of a core reset may or may not reach the core
     if (disrupt_kind == DISRUPT_BIST || end_phase == 0 || end_phase == 4) begin
       model_crc_either = 1'b0;
       if (updates[id].clipped)
@@ -2296,6 +2303,87 @@ class tcon_bench extends tcon_reference;
     end
   endtask
 
+  // RCLK edge, at or after a given one, that comes while CLK is low and clear of both CLK edges.
+  // A CLK period that divides the RCLK period puts every edge at one phase, so then the first edge
+  // is taken as it comes.
+  function int edge_in_clk_low(input int earliest);
+    realtime phase;
+    for (int edge_index = earliest; edge_index < earliest + 2000; edge_index++) begin
+      phase = ring_edge_ns_at(edge_index) - clk_rise_ns;
+      phase -= clk_period * $floor(phase / clk_period);
+      if (phase > clk_period / 2.0 + 0.25 && phase < clk_period - 0.25)
+        return edge_index;
+    end
+    note("no RCLK edge comes while CLK is low at this CLK period");
+    return earliest;
+  endfunction
+
+  function realtime after_clk_fall(input realtime when);
+    realtime phase;
+    phase = when - clk_rise_ns;
+    return phase - clk_period * $floor(phase / clk_period) - clk_period / 2.0;
+  endfunction
+
+  // CORE_RESET written at an RCLK edge between CLK edges while a full-rate burst streams in. The
+  // burst is queued a set time ahead of the write, so its position at the write changes each trial.
+  task core_reset_in_burst(input int trial);
+    realtime lead;
+    realtime write_ns;
+    int edge_index;
+    int frame;
+    string where;
+
+    where = $sformatf("core reset %0d in a burst", trial);
+    lead = 3000.0 + 530.0 * trial;
+    edge_index = edge_in_clk_low(ring_edges + $rtoi(lead / RCLK_PERIOD) + 2);
+    write_ns = ring_edge_ns_at(edge_index);
+    wait_ns(write_ns - lead - $realtime);
+    void'(queue_rectangle(0, 0, 320, 12, 160 + trial));
+
+    while (ring_edges < edge_index - 29)
+      @(rclk_edge);
+    frame = ring_frames.size();
+    core_reset_hold();
+    if (ring_frames[frame].write_ns != write_ns)
+      fail("bench: CORE_RESET not written at the intended RCLK edge");
+    note($sformatf("%s written %0.2f ns after a CLK fall, %0.2f us after the burst was queued", where,
+                   after_clk_fall(write_ns), lead / 1000.0));
+    core_reset_release();
+
+    // the burst ends after the release, then an update of its own
+    void'(queue_rectangle(4 * trial, 20, 6, 3, 170 + trial));
+    wait_writes_done();
+    check_counters(where);
+    check_status(where);
+  endtask
+
+  // an update whose SS is captured five RCLK cycles after CORE_RESET is written; the core is
+  // released about 300 LCLK cycles after that SS. LCLK runs until after the release, because the
+  // count of words dropped in reset can only be written once the FIFO opens again.
+  task update_in_core_reset(input update_t update, output int id);
+    int frame;
+    id = -1;
+    frame = ring_frames.size();
+    link_auto_sleep = 1'b0;
+    fork
+      core_reset_hold();
+      begin
+        while (ring_frames.size() <= frame || ring_frames[frame].write_ns == 0.0)
+          #(RCLK_PERIOD);
+        wait_ns(ring_frames[frame].write_ns + 5.0 * RCLK_PERIOD - $realtime);
+        id = queue_update(update);
+      end
+    join
+    while (!packet_time.exists(id))
+      #(LCLK_PERIOD);
+    if (packet_time[id] <= core_reset_applied_ns)
+      fail("bench: packet start captured before the core reset was applied");
+    wait_ns(packet_time[id] + 300.0 * LCLK_PERIOD - $realtime);
+    core_reset_release();
+    link_go();
+    link_auto_sleep = 1'b1;
+  endtask
+
   // 4: core soft reset in mid-burst, an update held across the release, updates right after releases
   task run_core_reset();
     timing_t timing;
@@ -2335,6 +2423,45 @@ class tcon_bench extends tcon_reference;
     check_crc(held, "update held across a core reset");
     if (tb_pkg::bist_rises != 0)
       fail("MBIST started by a write while the core was held in reset");
+
+    // core resets between CLK edges at several burst positions
+    for (int trial = 0; trial < 6; trial++)
+      core_reset_in_burst(trial);
+
+    // update whose SS is captured in core reset
+    clear_irq();
+    update_in_core_reset(rectangle(0, 100, 320, 30, 44), id);
+    wait_link_idle();
+    wait_rclk(40);
+    check_crc(id, "update started in core reset");
+    expect_register(REG_UPDATE_COUNT, 16'h0000, "UPDATE_COUNT after an update started in core reset");
+    expect_register(REG_FRAMING_ERRORS, 16'h0000, "FRAMING_ERRORS after an update started in core reset");
+    expect_register(REG_LOST_WORDS, updates[id].words, "LOST_WORDS after an update started in core reset");
+    check_status("update started in core reset", 0, 0);
+    check_counters("update started in core reset");
+    check_irq("update started in core reset");
+
+    // the same with pixels clipped at the right edge
+    update_in_core_reset(rectangle(160, 120, 200, 30, 45), id);
+    wait_link_idle();
+    wait_rclk(40);
+    check_crc(id, "clipped update started in core reset");
+    expect_register(REG_CLIPPED, 16'd1, "CLIPPED after a clipped update started in core reset");
+    check_status("clipped update started in core reset", 0, 0);
+    check_counters("clipped update started in core reset");
+
+    // a clipped update that ends before the release
+    update_in_core_reset(rectangle(312, 232, 16, 12, 46), id);
+    if (last_symbol_ns >= core_release_ns)
+      fail("bench: update meant to end in core reset ended after the release");
+    wait_rclk(40);
+    expect_register(REG_CRC_R, 16'h0000, "CRC_R after an update that ended in core reset");
+    expect_register(REG_CRC_G, 16'h0000, "CRC_G after an update that ended in core reset");
+    expect_register(REG_CRC_B, 16'h0000, "CRC_B after an update that ended in core reset");
+    expect_register(REG_CLIPPED, 16'h0000, "CLIPPED after an update that ended in core reset");
+    check_status("update ended in core reset", 0, 0);
+    check_counters("update ended in core reset");
+    check_irq("update ended in core reset");
 
     // a whole frame after the release makes the frame valid
     update = default_update();
@@ -2433,6 +2560,48 @@ class tcon_bench extends tcon_reference;
     wait_active_shown();
     check_all_status("after link reset");
     check_crc(id, "after link reset");
+
+    // link resets between CLK edges at several burst positions
+    for (int trial = 0; trial < 16; trial++)
+      link_reset_in_burst(trial);
+    wait_active_shown();
+    check_all_status("after link resets in bursts");
+  endtask
+
+  // LINK_RESET written at an RCLK edge between CLK edges while a full-rate burst streams in, so the
+  // FIFO's read side is emptied away from a CLK edge. The lead steps by 36.5 LCLK cycles, which
+  // moves the write through the eight-cycle pattern of three words in half-cycle steps.
+  task link_reset_in_burst(input int trial);
+    update_t update;
+    realtime lead;
+    realtime write_ns;
+    int edge_index;
+    string where;
+
+    where = $sformatf("link reset %0d in a burst", trial);
+    lead = 3000.0 + 36.5 * LCLK_PERIOD * trial;
+    edge_index = edge_in_clk_low(ring_edges + $rtoi(lead / RCLK_PERIOD) + 2);
+    write_ns = ring_edge_ns_at(edge_index);
+    wait_ns(write_ns - lead - $realtime);
+    void'(queue_rectangle(0, 8 * (trial % 6), 320, 8, 54 + trial));
+    link_hold_start = write_ns;
+    link_hold_end = 1.0e12;
+    ring_write_at(edge_index, REG_CTRL, 16'h0002);
+    link_truncate();
+    model_framing_errors++;
+    note($sformatf("%s written %0.2f ns after a CLK fall, %0.2f us after the burst was queued", where,
+                   after_clk_fall(write_ns), lead / 1000.0));
+
+    // the aborted burst counts once the core reads the next packet start
+    ring_write(REG_CTRL, 16'h0000);
+    update = rectangle(4 * trial, 40, 12, 3, 70 + trial);
+    update.start_with_reset = 1'b1;
+    void'(send_update(update));
+    link_hold_end = $realtime;
+    irq_event(IRQ_LINK_ERROR, $realtime);
+    wait_writes_done();
+    check_counters(where);
+    check_status(where);
   endtask
 
   // 6: ring soft reset in the middle of link and ring traffic
@@ -2687,6 +2856,42 @@ class tcon_bench extends tcon_reference;
       push_symbol(ending, EVENT_HEADER_CUT);
   endfunction
 
+  // a run of SS from lane 0 of an LCLK cycle, each cutting the header that the one before opened,
+  // then an ignored packet whose SS cuts the last header of the run. An uncorrectable header may end
+  // in lane 0 just ahead of the run, so that its report meets three cuts of the next cycle.
+  task header_cut_run(input int starts, input bit uncorrectable, input string where);
+    bit [63:0] header;
+    bit [15:0] count_before;
+    bit [15:0] count_after;
+    realtime value_ns;
+    int model_before;
+
+    wait_link_idle();
+    wait_ns(RING_SETTLE_NS);
+    ring_read(REG_HEADER_ERRORS, count_before, value_ns);
+    model_before = model_header_errors;
+
+    header = header_word(0, 0, 0, 0, 0, starts);
+    push_fill((3 - link_stream.size() % 3) % 3);
+    // the check byte carries the cut event, which the model counts in HEADER_ERRORS as well
+    if (uncorrectable)
+      push_packet(header ^ 64'h0000_0100_0000_0001, header_check(header), EVENT_HEADER_CUT, -1);
+    for (int i = 0; i < starts; i++)
+      push_symbol(SYMBOL_SS, (i == 0) ? EVENT_NONE : EVENT_HEADER_CUT);
+    push_symbol(SYMBOL_SS, EVENT_HEADER_CUT);
+    for (int i = 0; i < 8; i++)
+      push_data(header[8 * i +: 8]);
+    push_data(header_check(header));
+    push_fill(6);
+
+    wait_link_idle();
+    wait_ns(RING_SETTLE_NS);
+    ring_read(REG_HEADER_ERRORS, count_after, value_ns);
+    if (16'(count_after - count_before) != model_header_errors - model_before)
+      fail($sformatf("HEADER_ERRORS rose by %0d after %s, expected %0d", 16'(count_after - count_before), where,
+                     model_header_errors - model_before));
+  endtask
+
   // 9: header ECC, framing errors, lock loss, control symbols and link settings
   task run_link_errors();
     timing_t timing;
@@ -2829,6 +3034,12 @@ class tcon_bench extends tcon_reference;
     wait_writes_done();
     wait_ns(4000.0);
     check_counters("control symbols in headers and lines");
+
+    // several headers cut in one LCLK cycle
+    header_cut_run(3, 1'b0, "three SS in one LCLK cycle");
+    header_cut_run(6, 1'b0, "six SS over two LCLK cycles");
+    header_cut_run(5, 1'b1, "an uncorrectable header and five SS");
+    check_counters("headers cut in one LCLK cycle");
 
     // unknown control symbols at the full rate, up to the check byte of each header. A round is 753
     // symbols, 251 LCLK cycles, which moves the header end by 0.047 of a CLK period, less than one
