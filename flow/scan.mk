@@ -1,6 +1,6 @@
 SCAN_BUILD ?= build/dft
 SCAN_RESULTS ?= $(FLOW_BUILD)/results/ihp-sg13g2/lemongrass_tcon/base
-SCAN_ECO := $(FLOW_BUILD)/results/ihp-sg13g2/lemongrass_tcon/eco/6_final.odb
+SCAN_ECO := $(FLOW_BUILD)/results/ihp-sg13g2/lemongrass_tcon/eco_cap/6_final.odb
 # the repaired layout once it exists, the flow's own before that
 SCAN_FINAL ?= $(or $(wildcard $(SCAN_ECO)),$(SCAN_RESULTS)/6_final.odb)
 SCAN_SYNTH ?= $(SCAN_RESULTS)/1_2_yosys.v

@@ -6,8 +6,9 @@ set stages {
   final base/6_final.odb
   eco2 eco2/6_final.odb
   eco eco/6_final.odb
+  eco_cap eco_cap/6_final.odb
 }
-set last eco
+set last eco_cap
 if {[info exists ::env(AREA_LAST)]} {
   set last $::env(AREA_LAST)
 }

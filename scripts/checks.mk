@@ -1,6 +1,6 @@
 CHECKS_BUILD ?= build/ownchk
 CHECKS_RESULTS ?= $(FLOW_BUILD)/results/ihp-sg13g2/lemongrass_tcon/base
-CHECKS_ECO := $(FLOW_BUILD)/results/ihp-sg13g2/lemongrass_tcon/eco
+CHECKS_ECO := $(FLOW_BUILD)/results/ihp-sg13g2/lemongrass_tcon/eco_cap
 # the repaired final database once it exists, then the flow's own, then the placed one
 CHECKS_DB ?= $(or $(wildcard $(CHECKS_ECO)/6_final.odb),$(wildcard $(CHECKS_RESULTS)/6_final.odb),$(CHECKS_RESULTS)/3_place.odb)
 CHECKS_OPENROAD := openroad -exit -no_splash -threads 1

@@ -1,5 +1,5 @@
 REPORT_RESULTS ?= $(FLOW_BUILD)/results/ihp-sg13g2/lemongrass_tcon
-AREA_LAST ?= eco
+AREA_LAST ?= eco_cap
 REPAIR_ODB ?= $(REPORT_RESULTS)/$(AREA_LAST)/6_final.odb
 
 .PHONY: area-growth repair-breakdown repair-breakdown-bad
@@ -55,7 +55,7 @@ hold-correlation-bad:
 # worst setup and hold slack at the link inputs, the ring pins and the east outputs, from the final database and
 # the parasitics of the sign-off run in PORT_SIGNOFF, one session a corner
 PORT_SIGNOFF ?= $(or $(SIGNOFF_OUT),build/signoff/full)
-PORT_ODB ?= $(REPORT_RESULTS)/eco/6_final.odb
+PORT_ODB ?= $(REPORT_RESULTS)/eco_cap/6_final.odb
 PORT_RUN = PORT_ODB=$(PORT_ODB) SRAM_LIB_DIR=$(FLOW_BUILD)/platform openroad -exit -no_splash -threads 1 scripts/port_timing.tcl
 
 .PHONY: port-timing port-timing-bad

@@ -6,7 +6,7 @@ VIEWS_OPENROAD := openroad -exit -no_splash -threads 1
 VIEWS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # the sealed and filled layout and the sign-off run that read it
-VIEWS_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/lemongrass_tcon/eco
+VIEWS_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/lemongrass_tcon/eco_cap
 VIEWS_ODB ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(VIEWS_RESULTS)/lemongrass_tcon.gds
 VIEWS_SIGNOFF ?= $(or $(SIGNOFF_OUT),build/signoff/full)

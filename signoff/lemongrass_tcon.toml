@@ -2,10 +2,10 @@ include = "signoff/lemongrass_tcon.limits.toml"
 design = "design.json"
 patience = 4
 
-# the layout after the rounds on the routed database (make eco); base is the flow's own
+# the layout after the rounds and the capacitance stage on the routed database (make eco); base is the flow's own
 [vars]
 flow = "build/flow"
-variant = "eco"
+variant = "eco_cap"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/lemongrass_tcon/base/1_2_yosys.v"
@@ -81,7 +81,7 @@ reason = "the chip reset pin is asserted asynchronously and released by the two 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_link_reset_sync.stage2"]
+from = ["u_core.u_link_reset_sync.q"]
 reason = "the link soft reset, once in CLK, clears the link reset_sync on LCLK, which resets the link receiver, the packer and the update FIFO's write side together; no LCLK register that they feed stays out of that reset, and the FIFO read side stops loading in the same CLK cycle and clears its pointers only at the next edge, so the write side's pointers jump while nothing samples them"
 
 [[crossing]]
