@@ -40,6 +40,9 @@ module link_parser (
     PHASE_END_HIGH
   } phase_e;
 
+  // binary state register: synthesis keeps the RTL's encoding, so that the netlist's state bits pair
+  // with the RTL's in the register-by-register comparison
+  (* fsm_encoding = "none" *)
   phase_e      phase;
   logic [3:0]  header_count;
   logic        follows_packet;
