@@ -158,3 +158,13 @@ WNS and TNS are setup slack at the slow corner in func mode, hold is at the fast
      - no marker (main and density decks); LVS 24 of 24
      - 587,586
      - r14_candidate.rst
+   * - 15
+     - ea57f6a, then 9f55ca7 and 591735d (the RTL change)
+     - ``make gds`` and sign-off in steps: electrical (one driver over its capacitance) and crossings (a name) failed, then rtl (state register encoding); each mended
+     - +0.571 (sign-off)
+     - 0
+     - +0.081 (fast)
+     - 0
+     - no marker (main and density decks); LVS 24 of 24
+     - 589,872
+     - r15_rtl_change.rst
