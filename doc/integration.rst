@@ -2,14 +2,13 @@
 Lemongrass-TCON integration notes
 =================================
 
-Lemongrass-TCON is delivered as a complete IHP SG13G2 die of 3980 x 3980 um (run 14) with 73 pads, seal ring and metal fill.
+Lemongrass-TCON is delivered as a complete IHP SG13G2 die of 3980 x 3980 um (run 16) with 73 pads, seal ring and metal fill.
 On the board it sits between an eDP receiver PHY on the west side and the connector of a 320x240 RGB565 panel on the east side.
 The behaviour at the pins and registers is specified in Lemongrass-TCON interface, and the pads are numbered in bond order in Pad list.
 
-The layout described here is run 14 (RTL f04e5e4, testbench 41b6dca, flow of 0247d4a), the candidate of release 1.1, whose clock trees, scan order and tie cells are described in Lemongrass-TCON plan, Clock tree and Scan.
-Run 14 is a clean ``make signoff`` from a fresh clone at commit fdb6a35 with an empty build folder.
+The layout described here is run 16, a clean ``make signoff`` from a fresh clone at commit 8cea7cb with an empty build folder, whose clock trees, scan order and tie cells are described in Lemongrass-TCON plan, Clock tree and Scan, and whose reset scheme is described in Lemongrass-TCON plan, Resets.
 Its whole sign-off run gives SIGNOFF PASS, with 29 checks passed and the frozen, rebuilt, levels, faults and record checks not applicable, and so does the mbist configuration, which runs every check again with all ten BIST engines in the power and drop workload.
-Setup is met in all three modes with a worst slack of +0.437 ns, and hold with +0.033 ns.
+Setup is met in all three modes with a worst slack of +0.104 ns, and hold with +0.097 ns.
 The run finds no capacitance, slew or fanout miss, no antenna violation and no DRC marker outside the kit's own pad cells, and LVS matches.
 The project's own checks also pass on this layout.
 Release 1.0 is the layout of run 11 (flow 6c73d98), and the figures of this document that changed from it are given beside run 11's where the change matters to the board.
@@ -113,19 +112,19 @@ Its figures rest on the power figures below and are estimates for the same reaso
      - Run
    * - Grid segments, vias and core supply pads, update workload and all BIST engines running
      - every one within its limit
-     - run 14
+     - run 16
    * - Current in each VDD pad, all BIST engines running
-     - 24.8 to 30.5 mA, limit 1,040 mA
-     - run 14
+     - 24.9 to 30.5 mA, limit 1,040 mA
+     - run 16
    * - Current in each VSS pad, all BIST engines running
-     - 26.6 to 33.6 mA, limit 1,200 mA
-     - run 14
+     - 26.6 to 33.5 mA, limit 1,200 mA
+     - run 16
    * - Current in each VDD pad, update workload
-     - 2.2 to 4.5 mA, limit 1,040 mA
-     - run 14
+     - 2.3 to 4.5 mA, limit 1,040 mA
+     - run 16
    * - Current in each VSS pad, update workload
      - 2.4 to 4.7 mA, limit 1,200 mA
-     - run 14
+     - run 16
    * - Current in the IOVDD and IOVSS pads
      - not analysed
      -
@@ -156,20 +155,20 @@ The three input clocks are asynchronous to each other, and PCLK leaves the chip 
      - south-west
      - 85 MHz (11.765 ns)
      - oscillator, running whenever the chip is out of reset
-     - 3.144 ns (registers 2.877 to 3.322 ns)
-     - run 14
+     - 3.165 ns (registers 2.921 to 3.362 ns)
+     - run 16
    * - ``LCLK``
      - west
      - 90 MHz (11.111 ns)
      - forwarded by the PHY, may stop no sooner than 32 cycles after the last symbol
-     - 1.958 ns (registers 1.765 to 2.141 ns)
-     - run 14
+     - 1.986 ns (registers 1.885 to 2.141 ns)
+     - run 16
    * - ``RCLK``
      - south-east
      - 10 MHz (100 ns)
      - shared with the PHY
-     - 1.724 ns (registers 1.597 to 1.743 ns)
-     - run 14
+     - 1.715 ns (registers 1.701 to 1.740 ns)
+     - run 16
    * - ``PCLK``
      - east, output
      - 10.625 MHz (94.12 ns)
@@ -179,36 +178,36 @@ The three input clocks are asynchronous to each other, and PCLK leaves the chip 
 
 The insertion delays are the mean over each clock's registers, as ``make clock-report`` finds them on the final database with sign-off's extracted parasitics.
 The clock tree step puts delay cells in front of the early branches of the CLK and LCLK trees to balance their registers (Lemongrass-TCON plan, Clock tree).
-Against release 1.0 (run 11: CLK 3.384 ns, LCLK 3.022 ns, RCLK 1.723 ns) the mean insertion of CLK is 0.24 ns and that of LCLK 1.06 ns shorter, mostly because LCLK's root net no longer runs to the middle of the core.
-The spread among ordinary registers at the slow corner is 0.445 ns on CLK, 0.375 ns on LCLK and 0.146 ns on RCLK, so ``make clock-report`` flags none against its 0.5 ns target (release 1.0 had 0.722 and 0.729 ns on CLK and LCLK).
-The clock pins of the ten macros are reached at 2.821 ns on average, 0.312 ns ahead of the registers that capture their read data (0.292 to 0.411 ns by band).
+Against release 1.0 (run 11: CLK 3.384 ns, LCLK 3.022 ns, RCLK 1.723 ns) the mean insertion of CLK is 0.22 ns and that of LCLK 1.04 ns shorter, mostly because LCLK's root net no longer runs to the middle of the core.
+The spread among ordinary registers at the slow corner is 0.441 ns on CLK, 0.255 ns on LCLK and 0.039 ns on RCLK, so ``make clock-report`` flags none against its 0.5 ns target (release 1.0 had 0.722 and 0.729 ns on CLK and LCLK).
+The clock pins of the ten macros are reached at 2.857 ns on average, 0.293 ns ahead of the registers that capture their read data (0.286 to 0.302 ns by band).
 
 ``LINK_SYM`` and ``LINK_LOCK`` must change 1.0 to 4.4 ns after the rising edge of LCLK at the pin.
 ``RING_IN`` may change up to 45 ns after a rising edge of RCLK, and ``RING_OUT`` and ``IRQ`` are valid from 45 ns before the next rising edge.
-In run 14 every hold, recovery and removal check is met in func, mbist and shift at all three corners, these inputs included.
-At the slow corner the registers that capture ``LINK_SYM`` and ``LINK_LOCK`` lie within 0.071 ns of the mean insertion of LCLK (0.034 ns in run 11).
+In run 16 every hold, recovery and removal check is met in func, mbist and shift at all three corners, these inputs included.
+At the slow corner the registers that capture ``LINK_SYM`` and ``LINK_LOCK`` lie within 0.118 ns of the mean insertion of LCLK (0.034 ns in run 11).
 ``make port-timing`` gives the worst slack at these pins from the final database and sign-off's parasitics, one session a corner, with the func constraints:
 
-.. list-table:: Worst slack at the data pins, func constraints (run 14)
+.. list-table:: Worst slack at the data pins, func constraints (run 16)
    :header-rows: 1
 
    * - Pins
      - Setup, slow / typical / fast
      - Hold, slow / typical / fast
    * - ``LINK_SYM[26:0]``, ``LINK_LOCK``
-     - +5.112 / +5.652 / +5.939 ns
-     - +0.155 / +0.418 / +0.584 ns (``LINK_SYM[26]``)
+     - +5.184 / +5.673 / +5.941 ns (``LINK_SYM[23]``)
+     - +0.222 / +0.451 / +0.602 ns (``LINK_SYM[24]``)
    * - ``RING_IN``
-     - +47.355 / +50.444 / +52.075 ns
-     - +1.180 / +0.637 / +0.347 ns
+     - +48.056 / +50.834 / +52.303 ns
+     - +1.085 / +0.585 / +0.304 ns
    * - ``PIX[15:0]``, ``DE``, ``HSYNC``, ``VSYNC``
-     - +29.074 / +29.527 / +29.767 ns (``PIX[0]``)
-     - +12.268 / +12.537 / +12.740 ns (``PIX[7]``)
+     - +29.320 / +29.668 / +29.843 ns (``PIX[0]``)
+     - +11.954 / +12.368 / +12.658 ns (``PIX[11]``, ``PIX[10]`` at the fast corner)
    * - ``RING_OUT``, ``IRQ``
-     - +47.312 / +50.111 / +51.511 ns (``IRQ``)
-     - +6.155 / +3.583 / +2.363 ns (``RING_OUT``)
+     - +47.344 / +50.130 / +51.521 ns (``IRQ``)
+     - +6.085 / +3.542 / +2.338 ns (``RING_OUT``)
 
-The link inputs' hold slack at the slow corner is +0.155 ns, against +0.283 ns in run 11, which is what the flow's hold repair leaves at its margin of 0.15 ns: the worst input, ``LINK_SYM[26]``, reaches its capture register through a delay cell of 0.70 ns (``sg13g2_dlygate4sd3_1``), while LCLK reaches that register 2.16 ns after the pin.
+The link inputs' hold slack at the slow corner is +0.222 ns, against +0.283 ns in run 11, close to what the flow's hold repair leaves at its margin of 0.15 ns.
 
 PCLK and the east outputs
 -------------------------
@@ -228,13 +227,13 @@ The nominal margins follow from the CLK period (Lemongrass-TCON plan, PCLK and t
    * - Setup before the PCLK rise
      - 40 ns
      - 30.6 ns
-     - 29.07 ns (``PIX[0]``, func at the slow corner)
-     - run 14
+     - 29.32 ns (``PIX[0]``, func at the slow corner)
+     - run 16
    * - Hold after the PCLK rise
      - 10 ns
      - 13.5 ns
-     - 12.27 ns (``PIX[7]``, func at the slow corner), 12.74 ns at the fast corner
-     - run 14
+     - 11.95 ns (``PIX[11]``, func at the slow corner), 12.66 ns at the fast corner
+     - run 16
 
 Reset
 =====
@@ -263,13 +262,13 @@ Scan and memory BIST
 
 ``TEST_MODE`` and ``SCAN_EN`` must be held low on the board in operation.
 In scan test ``TEST_MODE`` is high, the tester shifts the six chains from ``LINK_SYM[5:0]`` to ``PIX[5:0]`` on CLK at 20 MHz (50 ns) with ``SCAN_EN`` high, and it holds LCLK and RCLK low.
-Run 14 has 834 or 835 flops on each chain and 12 lockup latches (Lemongrass-TCON scan and memory BIST, Chains).
+Run 16 has 833 to 835 flops on each chain and 12 lockup latches (Lemongrass-TCON scan and memory BIST, Chains).
 The macro contents are undefined after scan test, so a chip reset with ``TEST_MODE`` low and a whole-frame update must follow.
 The pin settings, the tester window and the chain table are given in Lemongrass-TCON scan and memory BIST, Scan.
 
 Memory BIST is started by a ring write of 1 to ``BIST_CTRL.START`` and tests all ten macros at once at 85 MHz.
 Its end sets ``BIST_STATUS.DONE`` and ``IRQ_STATUS.BIST_DONE``, and ``BIST_FAIL`` holds one bit for each macro that failed.
-The test takes 20,486 CLK cycles (the testbench mbist run on the RTL of f04e5e4 and on the final netlist, in the bench and gatesim items of run 14), and the frame is invalid afterwards.
+The test takes 20,486 CLK cycles (the testbench mbist run on the RTL and on the final netlist, in the bench and gatesim items of run 16), and the frame is invalid afterwards.
 The procedure and the ring frames are given in Lemongrass-TCON scan and memory BIST, Memory BIST.
 
 Power and static drop
@@ -287,13 +286,13 @@ The drop is static and is fed at the bond pads of the four VDD and four VSS pads
      - Static drop, worst core rail (estimate)
      - Run
    * - Update workload (testbench workload run)
-     - 21.7 mW (25.9 mW in run 11)
+     - 21.8 mW (25.9 mW in run 11)
      - 0.19% of 1.2 V
-     - run 14
+     - run 16
    * - All ten BIST engines running (mbist run, while every macro is on its BIST port)
-     - 132.8 mW (138.9 mW in run 11)
-     - 0.60% of 1.2 V
-     - run 14
+     - 133.0 mW (138.9 mW in run 11)
+     - 0.62% of 1.2 V
+     - run 16
 
 The specification's limit is a drop of 3% on each core rail in both workloads.
 

@@ -502,7 +502,7 @@ Size
 The planned size is about 31,000 cells after scan, clock tree and repair.
 The first synthesis gave 18,991 logic cells (buffers and ties excluded) with five engines, and each further engine adds about 110 cells, so ten engines come nearest to the planned size.
 With ten engines and the link side re-pipelined, synthesis gives 20,270 logic cells (run 3, and 21,887 cells with its ties and buffers).
-Scan, the clock trees, hold and design repair and the rounds on the routed layout bring the final layout to 29,428 standard cells besides fill, decap and tap cells (run 13), and the standard-cell area grows 1.50 times from synthesis to 0.588 mm2.
+Scan, the clock trees, hold and design repair and the rounds on the routed layout bring the final layout to 29,297 standard cells besides fill, decap and tap cells (run 16), and the standard-cell area grows 1.50 times from synthesis to 0.587 mm2.
 Release 1.0 had 34,293 cells and 0.660 mm2 (run 11), and the difference is mostly in tie cells, clock tree buffers and hold buffers.
 Both are smaller than the plan's estimate of 0.85 mm2, and the die stays sized by utilization.
 
@@ -512,78 +512,78 @@ Both are smaller than the plan's estimate of 0.85 mm2, and the die stays sized b
    * - Class
      - Run 11 cells
      - Run 11 area (um2)
-     - Run 13 cells
-     - Run 13 area (um2)
+     - Run 16 cells
+     - Run 16 area (um2)
    * - synthesis
      - 21,887
      - 392,702
-     - 21,887
-     - 392,702
+     - 21,590
+     - 390,218
    * - buffers and a tie cell removed after synthesis
      - -1,617
      - -13,327
-     - -1,617
-     - -13,327
-   * - scan flops replacing plain flops (5,006 changed)
+     - -1,641
+     - -13,844
+   * - scan flops replacing plain flops (5,006 changed in run 11, 5,000 in run 16)
      - 0
      - 72,948
      - 0
-     - 72,952
+     - 72,855
    * - lockup latches, their ties and the chain-end muxes
      - 30
      - 544
-     - 26
-     - 515
+     - 27
+     - 523
    * - tie cells
      - 2,663
      - 19,327
-     - 592
-     - 4,297
+     - 570
+     - 4,137
    * - clock tree buffers
      - 1,741
      - 65,248
-     - 1,686
-     - 51,758
+     - 1,731
+     - 52,966
    * - delay cells that balance the clock trees
      - 304
      - 3,108
-     - 101
-     - 1,123
+     - 85
+     - 978
    * - clock mux, macro pin and far-register buffers
      - 85
      - 3,856
-     - 46
-     - 2,087
+     - 43
+     - 1,951
    * - hold buffers of the flow
      - 2,827
      - 46,164
-     - 552
-     - 9,014
+     - 608
+     - 9,928
    * - hold buffers of the rounds on the routed layout (functional and shift)
      - 328
      - 5,356
-     - 148
-     - 2,475
+     - 289
+     - 4,719
    * - design repair buffers (slew, capacitance, fanout, long wires)
      - 5,607
      - 61,365
-     - 5,581
-     - 60,799
+     - 5,547
+     - 59,621
    * - setup repair buffers and resized cells
      - 18
      - 851
-     - 37
-     - 1,076
+     - 3
+     - 566
    * - antenna diodes
      - 420
      - 2,286
-     - 389
-     - 2,117
+     - 445
+     - 2,422
    * - final layout
      - 34,293
      - 660,427
-     - 29,428
-     - 587,586
+     - 29,297
+     - 587,040
 
 Refresh timing
 ==============
@@ -702,7 +702,7 @@ Each starts at a ``clock_mux`` that selects CLK under TEST_MODE, so that all sca
 The two flops of the ring's descrambler-setting synchronizer (``u_reg_ring.u_descramble_sync``) are clocked by LCLK and are placed in the west strip with the rest of the link domain, so that no LCLK net leaves the west strip.
 The ring's register crosses to them under the 11.1 ns bound of the RCLK to LCLK crossing.
 In release 1.0 they sat in the east strip behind a copy of the LCLK mux, and LCLK's root net ran from the west pad to the middle of the core to reach both muxes, so the west mux's input came at 1.79 ns at the slow corner, 1.2 ns after the pad's buffer (run 12's placement).
-LCLK's mean insertion at the slow corner is 1.96 ns in run 13, against 3.02 ns in run 11.
+LCLK's mean insertion at the slow corner is 1.99 ns in run 16, against 3.02 ns in run 11.
 
 Each band has a clock gate (``clock_gate``) that feeds the macro's ``A_CLK`` and ``A_BIST_CLK``, the band's per-macro input register and its DOUT capture register.
 It is open from the cycle in which a request for the band reaches the per-macro input register until the capture edge after the access, and throughout MBIST on the band.
@@ -727,7 +727,7 @@ RCLK's tree is left alone, and the macros, which hang on their band gates' outpu
 The trim is held to at most 150 delay cells and a spread of at most 0.5 ns among the ordinary registers of each clock at every corner on the final layout, with sign-off's parasitics (``make clock-report``).
 That report also gives each clock's mean insertion and the number of cells from its pad.
 
-.. list-table:: Clock trees on the final layout, sign-off's parasitics (run 13)
+.. list-table:: Clock trees on the final layout, sign-off's parasitics (run 16)
    :header-rows: 1
 
    * - Clock
@@ -735,20 +735,20 @@ That report also gives each clock's mean insertion and the number of cells from 
      - Mean insertion, slow
      - Cells from the pad (least, mean, most)
    * - CLK
-     - 0.445 / 0.302 / 0.220 ns
-     - 3.14 ns
-     - 13, 15, 17
+     - 0.441 / 0.303 / 0.216 ns
+     - 3.17 ns
+     - 13, 15, 18
    * - LCLK
-     - 0.375 / 0.255 / 0.189 ns
-     - 1.96 ns
+     - 0.255 / 0.175 / 0.131 ns
+     - 1.99 ns
      - 8, 9, 11
    * - RCLK
-     - 0.146 / 0.093 / 0.064 ns
+     - 0.039 / 0.030 / 0.026 ns
      - 1.72 ns
-     - 7, 7, 8
+     - 8, 8, 8
 
-The trim took 101 delay cells (1,123 um2) in run 13, and the tree 1,686 buffers (51,758 um2).
-RCLK's tree is not trimmed, and its ``sg13g2_buf_8`` leaves spread it more than the 0.03 ns of release 1.0.
+The trim took 85 delay cells (978 um2) in run 16, and the tree 1,731 buffers (52,966 um2).
+RCLK's tree is not trimmed; its spread was 0.146 ns in run 13 and is 0.039 ns in run 16, against 0.03 ns in release 1.0.
 
 The tree is built and balanced in the functional constraints, with TEST_MODE at 0.
 In shift mode every register is clocked from the CLK pad, the LCLK and RCLK trees through their muxes, so their registers come later than CLK's own by the mux and the part of CLK's tree ahead of it. Each chain crosses between roots only through a lockup latch (`Scan`_).
@@ -816,6 +816,7 @@ Each slice is cut into squares as tall as the slice, which are taken from west t
 A chain then leaves a gated tree at most once in a square, and its shift paths run between registers that the tree balances against each other.
 In run 13 the tree step put in 526 hold buffers, against 1,659 with the order of release 1.0 on the same floorplan, and 97 hold buffers of the final layout sit in front of a scan data input, against 1,873 in run 11.
 The chains are longer for it, 234 mm between cells in all against 136 mm in run 11.
+In run 16, 92 of the final layout's 897 hold buffers sit in front of a scan data input.
 The second stage of each synchronizer follows its first, so that no chain ends on a first stage.
 
 A lockup latch (``sg13g2_dllrq_1``) joins two parts of a chain whose clocks come from different roots, which happens where a chain leaves the LCLK root in the west strip and where it enters or leaves the RCLK root in the east strip.

@@ -168,3 +168,13 @@ WNS and TNS are setup slack at the slow corner in func mode, hold is at the fast
      - no marker (main and density decks); LVS 24 of 24
      - 589,872
      - r15_rtl_change.rst
+   * - 16
+     - 8cea7cb (RTL ea57f6a with the parser's state register binary, flow 9f55ca7)
+     - ``make signoff`` from a clean clone: SIGNOFF PASS in both configurations (29 passed each); own checks pass once the chain table is generated again
+     - +0.104 (sign-off)
+     - 0
+     - +0.097 (fast)
+     - 0
+     - no marker (main and density decks); LVS 24 of 24
+     - 587,040
+     - r16_clean_signoff.rst
