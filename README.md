@@ -5,16 +5,19 @@ An eDP receiver PHY on the west side delivers three link symbols per 90 MHz LCLK
 The chip writes the update rectangles it receives into its frame memory and refreshes the panel on the east side by itself at 30 to 100 Hz, so the source can put the link to sleep.
 The core runs at 85 MHz, ten March C- engines test the memories, every flop is on one of six scan chains, and a 10 MHz register ring configures the chip.
 
-<img src="runs/images/r11_routed.png" width="320" alt="Final layout, run 11">
+<img src="runs/images/r16_routed.png" width="320" alt="Final layout, run 16">
 
-Run 11, one `make signoff` from a clean clone with an empty `build/` at commit 6c73d98 (RTL f04e5e4, testbench 41b6dca), gives **SIGNOFF PASS** at the level `lemongrass_tcon`: every check passed, in the func, mbist and shift modes at the slow, typical and fast corners, on the GDS with seal ring and metal fill, and every one of the project's own checks passes on the same layout.
-The design is signed off, and release 1.0 has passed its release run (see Release 1.0 below).
+Run 16, one `make signoff` from a clean clone with an empty `build/` at commit 8cea7cb, gives **SIGNOFF PASS** at the level `lemongrass_tcon` in both sign-off configurations (29 checks passed in each): in the func, mbist and shift modes at the slow, typical and fast corners, on the GDS with seal ring and metal fill, and with every BIST engine running in the power and drop workload of the mbist configuration.
+Every one of the project's own checks passes on the same layout once the chain table is generated again for its chains (record `runs/r16_clean_signoff.rst`).
+Its last lines are `SIGNOFF PASS lemongrass_tcon: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` and `SIGNOFF PASS lemongrass_tcon-mbist: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`.
 
-The RTL is frozen at commit f04e5e4; a change to it now needs a reason from a report, a review or a failing test.
+The RTL was changed after release 1.0 for three defects found against the interface (several packet headers cut short in one LCLK cycle counted once, the CRCs of an update whose START entry was dropped in a core reset lost, and soft resets asserted between the clock edges of registers in other domains), and its synthesis keeps the link parser's state register binary (commits ea57f6a and 8cea7cb).
+The RTL is frozen again at 8cea7cb; a change to it needs a reason from a report, a review or a failing test.
+The changed design was laid out by a new run of the whole flow (runs 15 and 16), not by an ECO on release 1.0's database, and no earlier ECO script or patch exists outside the flow.
 
 ## Targets and results
 
-Figures are from run 11 (commit 6c73d98, RTL f04e5e4, testbench 41b6dca), whose record is `runs/r11_clean_closure.rst`, unless the row names another run.
+Figures are from run 16 (commit 8cea7cb), whose record is `runs/r16_clean_signoff.rst`.
 
 | Target | Specification | Result |
 |---|---|---|
@@ -24,21 +27,21 @@ Figures are from run 11 (commit 6c73d98, RTL f04e5e4, testbench 41b6dca), whose 
 | Burst rate | at most 2.6 cycles per word | 2.542 |
 | Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs, 99.3% lines, 98.6% branches; 90% and 100% of mutants killed, 3 survivors, each equivalent at the ports |
 | Gate-level bench | all runs on both netlists | 24 of 24 |
-| Setup, every mode | no negative slack | +0.748 ns (slow corner, func and mbist), +22.10 ns (shift) |
-| Hold, every mode | no negative slack | +0.104 ns slow, +0.057 ns typical, +0.042 ns fast (func and mbist); +0.042 ns fast (shift) |
+| Setup, every mode | no negative slack | +0.104 ns (slow corner, func and mbist), +21.98 ns (shift) |
+| Hold, every mode | no negative slack | +0.222 ns slow, +0.152 ns typical, +0.097 ns fast (func, mbist and shift) |
 | Slew, capacitance, fanout | within Liberty's limits | no miss at any corner |
-| Clock trees | clock-pin slew within 150 ps, port registers near the mean | met, with the worst clock-pin slew 75 ps at the typical corner; mean insertion at the slow corner CLK 3.38 ns (spread 0.72 ns), LCLK 3.02 ns (0.73 ns), RCLK 1.72 ns (0.03 ns) |
-| Utilization | 52% | 50.6% placed, 51.8% final |
+| Clock trees | clock-pin slew within 150 ps, port registers near the mean | met, with the worst clock-pin slew 67 ps (sign-off's clock figure); mean insertion at the slow corner CLK 3.17 ns (spread 0.441 ns), LCLK 1.99 ns (0.255 ns), RCLK 1.72 ns (0.039 ns) |
+| Utilization | 52% | 50.4% placed, 51.1% final |
 | Die | near square, at most 3980 x 3980 um | 3980 x 3980 um, aspect 1.00, sized by utilization (3974 um) over the west pad row (3313 um) |
-| Cells | about 31,000; synthesis at most 61,500 | 21,944 at synthesis, 34,293 standard cells in the final layout besides fill |
+| Cells | about 31,000; synthesis at most 61,500 | 21,647 at synthesis, 29,297 standard cells in the final layout besides fill |
 | Equivalence, RTL match, crossings, structure | pass | pass |
 | Routing, antenna | no open, short or antenna violation; signals on Metal1 to Metal5 | met |
 | DRC with seal ring and fill | no marker | no marker in the main and density decks (the kit's Pad.fR markers inside its own pads are noted by the command and not counted) |
 | LVS | clean | 24 of 24 items pass |
-| Power | measured | 25.9 mW in the update workload, 138.9 mW with all ten BIST engines running (typical corner; the SRAM power comes from its own typical Liberty, so both are estimates) |
-| Static IR drop | within 3% per rail, in update bursts and with all BIST engines running | 0.16% (VDD) and 0.23% (VSS) in the workload, 0.63% and 0.65% with all BIST engines running |
-| Supply current | within the DC limits | every strap, via and supply pad within its limit in both workloads; at most 34.7 mA in a supply pad of 1,040 or 1,200 mA |
-| Scan chains | six, within 5% of each other | 834 to 835 flops, 12 lockup latches; the shift simulation passes through all six on the final netlist |
+| Power | measured | 21.8 mW in the update workload (clock 7.4 mW), 133.0 mW with all ten BIST engines running (typical corner; the SRAM power comes from its own typical Liberty, so both are estimates) |
+| Static IR drop | within 3% per rail, in update bursts and with all BIST engines running | 0.16% (VDD) and 0.19% (VSS) in the workload, 0.62% and 0.61% with all BIST engines running |
+| Supply current | within the DC limits | every strap, via and supply pad within its limit in both workloads; at most 33.5 mA in a supply pad of 1,040 or 1,200 mA |
+| Scan chains | six, within 5% of each other | 833 to 835 flops, 12 lockup latches; the shift simulation passes through all six on the final netlist |
 | Four-state run after reset | no unknown control output | pass on the final netlist |
 | BIST-cell rule | no BIST cell at a macro's functional pins | pass for all ten macros |
 
@@ -46,21 +49,19 @@ Flat timing is the level's own timing, because the chip is one flat level.
 
 ## Closed and open
 
-Closed, each at its cause (`runs/r07_placement_fence.rst` to `runs/r11_clean_closure.rst`): setup (link registers that synthesis had renamed were kept out of their fence), capacitance and hold (the rounds on the routed layout judge the nets they leave unchanged by extraction, buffer the drivers that extraction puts over their limit, and a third round takes the last misses), antenna (repair and routing repeat until clean), DRC at the supply-pad straps, three of the six mutants that had survived the bench (new bench checks), and one `make signoff` from an empty `build/` (runs 10 and 11).
-The clock trees are balanced with delay cells after the tree is built, which cut the spread among ordinary registers at the slow corner from 1.02 to 0.72 ns on CLK and from 1.22 to 0.73 ns on LCLK (run 10 against run 11).
+Closed in runs 15 and 16: the three RTL defects, each with a test in the bench that fails on the RTL of f04e5e4 (header cuts in the link_errors run, CRCs of an update started in core reset in the core_reset run, soft resets written between clock edges in the link_reset and core_reset runs, checked by assertions on the update FIFO's outputs); a driver left over its capacitance limit by the last round's routing (the new capacitance stage, `flow/eco_cap.tcl`); and the rtl check's pairing of the parser's state bits.
+The reset scheme was reviewed again (Lemongrass-TCON design review, DR31 to DR42).
 
 Open:
 
-- In release 1.0 the clock spread among ordinary registers is above the 0.5 ns that `make clock-report` flags, at the slow corner only (0.72 ns on CLK, 0.73 ns on LCLK). Run 13 (below) closes it in a build that is not yet released.
+- Two findings of the reset review are older than the change and stay open: a core reset during March C- drops `A_BIST_EN` in the cycle after an access, which the macro forbids (DR35), and the 11.1 ns crossing bound leaves out the clock spreads at both ends of a Gray pointer path (DR37).
+- A core reset reaches the link side through a synchronizer, so what the link writes into the update FIFO in the up to four LCLK cycles before the write side closes is emptied without a count (DR31, stated in the interface).
+- While the update FIFO cannot take an entry (core reset, MBIST, full), the link keeps at most 15 each of corrected headers, header errors and framing errors, and further ones are not counted (stated in the interface); words dropped meanwhile are counted only once LCLK runs again after the FIFO reopens.
+- The Murphi frame-order model still clears held start requests at an MBIST start and blanks whole frames, where the chip keeps the requests and blanks pixel by pixel (Frame memory protocol models, What the models leave out).
+- Design repair builds the high-fanout nets from `sg13g2_buf_1` trees (run 16, `make repair-breakdown`: 898 buffers for `scan_en`'s 5,017 loads, 366 for `core_rst_n`'s 2,059, 67 for the FIFO's `read_pointer[0]`), and 1,810 buffers (30,752 um2) drive long wires. The worst setup path (+0.104 ns) runs from `u_link_rx.update_start` to the clock gate of an update FIFO row.
 - Three mutants survive the bench; each is equivalent at the ports, for the reasons in the run 9 record.
 - The SRAM has only a typical power view, so the power and drop figures are estimates; IOVDD and IOVSS are not analysed for drop; the command leaves the kit's extra DRC rules out for a design of this size.
-
-## Toward release 1.1
-
-Run 13, one `make signoff` of commit 0247d4a from an empty `build/` (record `runs/r13_tree_and_scan.rst`), builds the clock trees, scan order and shared tie cells that the plan now describes, with the RTL, constraints and limits of release 1.0.
-On its final layout, with sign-off's parasitics, the spread among ordinary registers is at most 0.445 ns (CLK) and 0.375 ns (LCLK) at the slow corner and less at the typical and fast corners, the trees need 101 balancing cells, there are 700 hold buffers (97 in front of a scan data input) and 592 tie cells, and the standard cells take 587,586 um2 (29,428 cells, 51.1% utilization).
-Its whole sign-off run gives **SIGNOFF PASS lemongrass_tcon: 29 passed** in the main configuration, with setup slack +0.437 ns and hold slack +0.033 ns, 21.70 mW in the update workload (clock 7.34 mW, an estimate), and every one of the project's own checks passes on its final layout once the chain table is generated again for its chains; its mbist configuration had not ended when the record was written.
-Release 1.1 needs a release candidate whose one `make signoff` passes in both configurations, and a clean rebuild of that commit whose release run passes; until then release 1.0 stands.
+- Run 16 has not had a release run (`make release`); release 1.0 below is the last release.
 
 ## Release 1.0
 
@@ -110,7 +111,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place`, `make cts`, `make route` | the flow to each stage, in `build/flow` (`FLOW_BUILD` names another folder) |
-| `make eco`, `make gds` | the two repair rounds on the routed layout, then the seal ring and metal fill |
+| `make eco`, `make gds` | the two repair rounds on the routed layout and the capacitance stage, then the seal ring and metal fill |
 | `make signoff` | a clean rebuild to GDS, the whole sign-off run, the whole sign-off run of the mbist configuration (all BIST engines running in the power and drop workload), the supply-current check on both, the project's own checks and the hand-off views |
 | `make check-floorplan`, `make check-floorplan-final` | utilization, keep-outs, pin sides, macro orientation and routing layers, on the placed and on the final layout |
 | `make scan-check`, `make scan-sim`, `make xcheck` | chain lengths, the shift simulation through all six chains, and the four-state run after reset |
