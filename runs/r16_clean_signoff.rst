@@ -105,3 +105,4 @@ Not done
 
 * The release run (``make release``) was not made for this commit.
 * The first round's hold estimates were not correlated again against sign-off's (``make hold-correlation``) for this netlist.
+* ``flow/eco_cap.tcl`` repeats the set-up and the routing tail of ``flow/eco.tcl``. Sharing them would change the rounds' script that this run built, so it is left for the next change of the flow.
