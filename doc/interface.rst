@@ -278,7 +278,7 @@ Errors
   Words already written stay written, and the pixels of a line that is cut short are written as well, its last partial word included.
   An aborted update does not complete and cannot make the frame valid.
   The link writes its error counts into the update FIFO within 32 LCLK cycles of the error, before LCLK may stop, so that they can be read over the ring while the link sleeps.
-  While the FIFO cannot take them (the core in reset or in MBIST, or the FIFO full), the link keeps the counts and writes them once it can, which needs LCLK to run.
+  While the FIFO cannot take them (the core in reset or the FIFO full), the link keeps the counts and writes them once it can, which needs LCLK to run.
   It keeps up to 15 corrected headers, 15 header errors and 15 framing errors meanwhile, and further ones of each kind are not counted.
 
 Word rate and overflow
@@ -427,7 +427,7 @@ A configuration register stores only its field's width and reads back what it st
 Counters are 16 bits, saturate at 0xFFFF and are cleared by ``CTRL.COUNT_CLEAR`` and by a reset of the core.
 Status values are read from copies in the ring's clock domain, which follow the core within 16 RCLK cycles.
 Configuration written over the ring reaches the core within 16 RCLK cycles, also after a reset of the core, and reaches the link domain while LCLK runs.
-``LINK_CTRL`` applies to the symbols captured from the third LCLK edge after the edge that samples the write's last data bit.
+``LINK_CTRL`` applies to the symbols captured from the second or third LCLK edge after the edge that samples the write's last data bit.
 
 .. list-table::
    :header-rows: 1

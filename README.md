@@ -56,7 +56,7 @@ Open:
 
 - Two findings of the reset review are older than the change and stay open: a core reset during March C- drops `A_BIST_EN` in the cycle after an access, which the macro forbids (DR35), and the 11.1 ns crossing bound leaves out the clock spreads at both ends of a Gray pointer path (DR37).
 - A core reset reaches the link side through a synchronizer, so what the link writes into the update FIFO in the up to four LCLK cycles before the write side closes is emptied without a count (DR31, stated in the interface).
-- While the update FIFO cannot take an entry (core reset, MBIST, full), the link keeps at most 15 each of corrected headers, header errors and framing errors, and further ones are not counted (stated in the interface); words dropped meanwhile are counted only once LCLK runs again after the FIFO reopens.
+- While the update FIFO cannot take an entry (core reset, full), the link keeps at most 15 each of corrected headers, header errors and framing errors, and further ones are not counted (stated in the interface); words dropped meanwhile are counted only once LCLK runs again after the FIFO reopens.
 - The Murphi frame-order model still clears held start requests at an MBIST start and blanks whole frames, where the chip keeps the requests and blanks pixel by pixel (Frame memory protocol models, What the models leave out).
 - Design repair builds the high-fanout nets from `sg13g2_buf_1` trees (run 16, `make repair-breakdown`: 898 buffers for `scan_en`'s 5,017 loads, 366 for `core_rst_n`'s 2,059, 67 for the FIFO's `read_pointer[0]`), and 1,810 buffers (30,752 um2) drive long wires. The worst setup path (+0.104 ns) runs from `u_link_rx.update_start` to the clock gate of an update FIFO row.
 - Three mutants survive the bench; each is equivalent at the ports, for the reasons in the run 9 record.
