@@ -374,13 +374,4 @@ module frame_memory
     end
   end
 
-  // the FIFO's outputs come from CLK registers, so they may change only in the time step of a
-  // rising CLK edge while this side is out of reset; checked at the end of the time step so that a
-  // chip reset, which reaches both sides in the same step, passes
-  always @(read_valid, read_entry) begin
-    if (rst_n) begin
-      assert final (clk);
-    end
-  end
-
 endmodule

@@ -5,6 +5,8 @@ module mbist
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        chip_rst_n,
+  input  logic        core_reset,
   input  logic        start,
   input  logic        func_idle,
   output logic        busy,
@@ -112,6 +114,8 @@ module mbist
     ) u_engine (
       .clk(clk),
       .rst_n(rst_n),
+      .chip_rst_n(chip_rst_n),
+      .core_reset(core_reset),
       .clear(accept),
       .run(run_q),
       .finished(finished[engine]),

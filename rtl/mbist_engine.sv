@@ -3,6 +3,8 @@ module mbist_engine #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        chip_rst_n,
+  input  logic                        core_reset,
   input  logic                        clear,
   input  logic                        run,
   output logic                        finished,
@@ -68,7 +70,6 @@ module mbist_engine #(
       second_q <= 1'b0;
       drain_q <= '0;
       finished <= 1'b0;
-      bist_en <= '0;
     end else begin
       case (state_q)
         ENGINE_IDLE: begin
@@ -76,7 +77,6 @@ module mbist_engine #(
             state_q <= ENGINE_MARCH;
             band_q <= '0;
             finished <= 1'b0;
-            bist_en[0] <= 1'b1;
           end
         end
 
@@ -101,18 +101,43 @@ module mbist_engine #(
         ENGINE_DRAIN: begin
           drain_q <= drain_q + 2'd1;
           if (drain_q == 2'd2) begin
-            bist_en[band_q] <= 1'b0;
             if (last_band) begin
               state_q <= ENGINE_IDLE;
               finished <= 1'b1;
             end else begin
               state_q <= ENGINE_MARCH;
               band_q <= band_q + INDEX_WIDTH'(1);
-              bist_en[band_q + INDEX_WIDTH'(1)] <= 1'b1;
             end
           end
         end
       endcase
+    end
+  end
+
+  // A_BIST_EN per band
+  logic [BAND_COUNT-1:0] en_next;
+
+  always_comb begin
+    en_next = bist_en;
+    if (state_q == ENGINE_IDLE && run) begin
+      en_next[0] = 1'b1;
+    end else if (state_q == ENGINE_DRAIN && drain_q == 2'd2) begin
+      en_next[band_q] = 1'b0;
+      if (!last_band) begin
+        en_next[band_q + INDEX_WIDTH'(1)] = 1'b1;
+      end
+    end
+  end
+
+  // a core reset clears the operation register at once but A_BIST_EN only at the next edge,
+  // because the macro allows no access at the edge before A_BIST_EN changes
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      bist_en <= '0;
+    end else if (core_reset) begin
+      bist_en <= '0;
+    end else begin
+      bist_en <= en_next;
     end
   end
 

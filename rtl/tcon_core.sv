@@ -301,6 +301,8 @@ module tcon_core
   ) u_mbist (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .chip_rst_n       (clk_chip_rst_n),
+    .core_reset       (core_reset),
     .start            (bist_start),
     .func_idle        (func_idle),
     .busy             (bist_busy),

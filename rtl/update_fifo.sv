@@ -159,4 +159,19 @@ module update_fifo
     read_entry <= storage[read_pointer[INDEX_WIDTH-1:0]];
   end
 
+  // each side's outputs may change only at its own clock edge while that side is out of reset.
+  // The checks take this module's resets, because the chip reset clears the read side directly
+  // and reaches the frame memory only through the core reset sequencer, a little later
+  always @(write_open, write_space) begin
+    if (wrst_n) begin
+      assert final (wclk);
+    end
+  end
+
+  always @(read_valid, read_entry) begin
+    if (rrst_n) begin
+      assert final (rclk);
+    end
+  end
+
 endmodule

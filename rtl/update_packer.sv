@@ -483,12 +483,4 @@ module update_packer
 
   assign write_valid = close_write || start_write || word_write || status_write;
 
-  // the FIFO's write-side outputs come from LCLK registers, so they may change only in the time
-  // step of a rising edge while the packer is out of reset
-  always @(write_open, write_space) begin
-    if (rst_n) begin
-      assert final (clk);
-    end
-  end
-
 endmodule
