@@ -195,8 +195,12 @@ The east outputs are constrained against PCLK as described above.
 Every port is driven and loaded as the specification's limits state (``sg13g2_buf_4``, 10 pF).
 
 The clock domains meet only at synchronizers and handshakes.
-Every crossing carries ``set_max_delay 11.1 -ignore_clock_latency`` with ``set_false_path -hold``, and no clock groups are declared between the domains.
-The bound of 11.1 ns is one LCLK period, the shorter of the two periods at the update FIFO, so the bits of a Gray pointer arrive within one period of each other.
+Every crossing carries ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, and no clock groups are declared between the domains.
+The bound is 11.1 ns, one LCLK period, the shorter of the two periods at the update FIFO, so a synchronized level or toggle is taken within one cycle of the receiving clock.
+It covers the data path only and leaves out the clock arrival at both ends.
+The Gray pointer paths into the two ``gray_sync`` therefore get 9.0 ns.
+Two bits of a pointer then reach their synchronizer at most 9.0 ns plus the spreads of the launching and the capturing registers apart.
+The spreads are held to 0.5 ns in each clock (`Clock tree`_), and 5% derating on insertion delays of up to 3.5 ns adds 0.35 ns to each, so the bits arrive within 10.7 ns of each other, less than one LCLK period.
 ``RST_N`` is an asynchronous input with the same kind of bound to the reset synchronizers.
 
 .. list-table:: Crossings
@@ -842,6 +846,10 @@ The macro forbids any access in the cycle before and after ``A_BIST_EN`` changes
 3. After one idle cycle the engines run.
 4. After the last compare and one idle cycle, ``A_BIST_EN`` falls on all macros together.
 5. Functional access resumes two cycles later.
+
+A core reset during MBIST ends the test in the same order.
+The engines' operation registers take the core reset, so no macro is accessed at the next edge, and ``A_BIST_EN``, which only ``RST_N`` resets, falls at that edge.
+The core stays in reset for at least eight cycles after that, so functional access resumes long after the guard cycle.
 
 Because ``A_BIST_EN`` changes only twice, the guard cycles are paid once, about ten cycles in all.
 March C- leaves every word at zero, so ``FRAME_VALID`` is cleared and scanout sends black until a whole-frame update completes.
