@@ -1730,6 +1730,10 @@ class tcon_bench extends tcon_reference;
     active_changes.delete();
     active_levels.delete();
     forget_display();
+
+    // a memory test cut short leaves the macros neither all zero nor as they were
+    if (bist_running && !bist_cleared)
+      store_forget();
     bist_running = 1'b0;
   endtask
 
@@ -2384,7 +2388,8 @@ class tcon_bench extends tcon_reference;
     link_auto_sleep = 1'b1;
   endtask
 
-  // 4: core soft reset in mid-burst, an update held across the release, updates right after releases
+  // 4: core soft reset in mid-burst, an update held across the release, updates right after releases,
+  // and core resets during MBIST
   task run_core_reset();
     timing_t timing;
     update_t update;
@@ -2502,6 +2507,78 @@ class tcon_bench extends tcon_reference;
     check_status("after repeated core resets");
     if (valid_state != 0)
       fail("model expects a valid frame after a core reset");
+
+    // core resets during March C-, early, in the middle elements and near the end
+    core_reset_in_mbist(0, 97000.0, 1'b0);
+    core_reset_in_mbist(1, 4000.0, 1'b0);
+    core_reset_in_mbist(2, 150000.0, 1'b0);
+    core_reset_in_mbist(3, 225000.0, 1'b1);
+  endtask
+
+  // CORE_RESET written a set time after the MBIST command, while the engines access every macro in
+  // every cycle. The macro model's guard check judges the A_BIST_EN fall that the reset causes.
+  task core_reset_in_mbist(input int trial, input real offset_ns, input bit shown);
+    realtime start_ns;
+    int violations;
+    int duration;
+    int id;
+    string where;
+
+    where = $sformatf("core reset %0d in MBIST", trial);
+    violations = tb_pkg::guard_violations;
+    clear_irq();
+    bist_start();
+    start_ns = disrupt_start_min;
+    wait_ns(start_ns + offset_ns - 28.0 * RCLK_PERIOD - $realtime);
+    if (tb_pkg::bist_rises == 0 || tb_pkg::bist_enabled_count == 0)
+      fail($sformatf("%s: the engines are not running when CORE_RESET is written", where));
+    note($sformatf("%s: CORE_RESET written about %0.1f us after the MBIST command", where, offset_ns / 1000.0));
+    core_reset_hold();
+    note($sformatf("%s: applied %0.2f us after the MBIST command was written", where,
+                   (core_reset_applied_ns - start_ns) / 1000.0));
+    if (tb_pkg::bist_enabled_count != 0)
+      fail($sformatf("%s: A_BIST_EN still high in core reset", where));
+    for (int band = 0; band < tb_pkg::BANDS; band++)
+      if (tb_pkg::march_completed[band] != 0)
+        fail($sformatf("%s: March C- of macro %0d finished before the reset", where, band));
+    if (tb_pkg::guard_violations != violations)
+      fail($sformatf("%s: %0d accesses in A_BIST_EN guard cycles at the reset", where,
+                     tb_pkg::guard_violations - violations));
+    violations = tb_pkg::guard_violations;
+
+    // results cleared in reset and after the release
+    wait_rclk(16);
+    check_status({where, ", held"}, 0, 0);
+    expect_register(REG_BIST_STATUS, 16'h0000, {where, ", held: BIST_STATUS"});
+    expect_register(REG_BIST_FAIL, 16'h0000, {where, ", held: BIST_FAIL"});
+    core_reset_release();
+    wait_rclk(20);
+    check_status(where, 0, 0);
+    expect_register(REG_BIST_STATUS, 16'h0000, {where, ": BIST_STATUS"});
+    expect_register(REG_BIST_FAIL, 16'h0000, {where, ": BIST_FAIL"});
+    check_irq(where);
+
+    // a full test passes afterwards
+    bist_start();
+    bist_wait(duration);
+    if (duration > MBIST_CYCLES_MAX)
+      fail($sformatf("%s: MBIST took %0d cycles afterwards", where, duration));
+    if (tb_pkg::guard_violations != violations)
+      fail($sformatf("%s: %0d accesses in A_BIST_EN guard cycles after the release", where,
+                     tb_pkg::guard_violations - violations));
+
+    // then an update
+    if (shown) begin
+      fill_frame(60 + trial);
+      check_all_status(where);
+    end else begin
+      id = queue_rectangle(5 + 40 * trial, 30 + 50 * trial, 51, 7, 60 + trial);
+      wait_writes_done();
+      wait_ns(RING_SETTLE_NS);
+      check_crc(id, where);
+      check_counters(where);
+      check_status(where, 2);
+    end
   endtask
 
   // 5: link soft reset in the middle of a burst, then an update as soon as the link is released
@@ -3450,7 +3527,8 @@ class tcon_bench extends tcon_reference;
       link_stream.push_front(idle_symbol());
   endfunction
 
-  // 12: chip reset in the middle of traffic, each domain served from its first cycle after release
+  // 12: chip reset in the middle of traffic, each domain served from its first cycle after release, and
+  // RST_N between CLK edges at many points of a burst
   int ring_edges_released;
   int link_edges_released;
   int hsync_pulses;
@@ -3595,6 +3673,69 @@ class tcon_bench extends tcon_reference;
     wait_writes_done();
     wait_ns(RING_SETTLE_NS);
     check_all_status("after TEST_MODE");
+
+    // RST_N while CLK is low, at many points of a full-rate burst
+    for (int trial = 0; trial < 15; trial++)
+      chip_reset_in_burst(trial, timing);
+  endtask
+
+  // RST_N dropped by the clock block this long after the next CLK fall, none while negative
+  real reset_drop_ns = -1.0;
+
+  // RST_N between CLK edges during a full-rate burst of whole lines, each trial at another word of
+  // the burst and another time after the CLK fall. Two trials refill and show the whole frame, so
+  // the trials after them also meet scanout reads.
+  task chip_reset_in_burst(input int trial, input timing_t timing);
+    update_t update;
+    int id;
+    int words;
+    real delay;
+    realtime fall_phase;
+    bit shown;
+    string where;
+
+    where = $sformatf("RST_N %0d in a burst", trial);
+    words = 20 + 131 * trial;
+    delay = 0.4 + 0.35 * ((7 * trial) % 15);
+    shown = trial % 7 == 6;
+
+    id = queue_rectangle(0, 48 * (trial % 4), 320, 48, 160 + trial);
+    wait_words(id, words);
+    wait_clk(trial % 5);
+    note($sformatf("%s: RST_N falls %0.2f ns after the next CLK fall, %0d words into the burst", where, delay,
+                   words_seen[id]));
+    reset_drop_ns = delay;
+    while (reset_drop_ns >= 0.0)
+      #1.0;
+    fall_phase = after_clk_fall(last_reset_fall);
+    if (fall_phase < 0.1 || fall_phase > clk_period / 2.0 - 0.1)
+      fail($sformatf("bench: RST_N fell %0.2f ns after a CLK fall, not while CLK was low", fall_phase));
+    chip_reset(230.0 + 17.0 * trial);
+
+    // every register at its reset value
+    wait_rclk(RING_FIRST_EDGE);
+    for (int address = 0; address < 8'h23; address++)
+      if (implemented(address))
+        expect_register(address, ring_reset_value[address], $sformatf("%s register %02h", where, address));
+
+    // an update after the release is written, counted and, for a whole frame, shown
+    if (shown) begin
+      write_timing(timing, 1'b0);
+      update = default_update();
+    end else begin
+      update = rectangle(3 + 17 * trial, 200 + 3 * (trial % 10), 37, 5, 0);
+    end
+    update.pattern = 180 + trial;
+    update.start_with_reset = 1'b1;
+    id = queue_update(update);
+    wait_writes_done();
+    if (shown)
+      wait_active_shown();
+    wait_ns(RING_SETTLE_NS);
+    check_crc(id, where);
+    check_counters(where);
+    check_status(where, 0, shown ? 2 : 1);
+    check_irq(where);
   endtask
 
   // watchdog and run selection
@@ -3605,7 +3746,8 @@ class tcon_bench extends tcon_reference;
       "mbist": return 16000.0;
       "workload": return 14000.0;
       "refresh", "link_errors", "early_transport": return 12000.0;
-      "core_reset", "clipping", "chip_reset": return 10000.0;
+      "chip_reset": return 14000.0;
+      "core_reset", "clipping": return 10000.0;
       default: return 8000.0;
     endcase
   endfunction
@@ -3779,6 +3921,15 @@ module tcon_tb;
   always @(posedge pins.PCLK)
     if (bench != null)
       bench.display_sample();
+
+  // a reset between CLK edges is dropped here, because the ring clock block would place it on an RCLK fall
+  always @(negedge pins.CLK)
+    if (bench != null && bench.reset_drop_ns >= 0.0) begin
+      #(bench.reset_drop_ns);
+      bench.reset_drop_ns = -1.0;
+      pins.reset_level = 1'b0;
+      pins.RST_N = 1'b0;
+    end
 
   always @(negedge pins.RST_N) begin
     if (bench != null)
