@@ -271,8 +271,8 @@ A link reset alone in a full-rate burst, a link reset while LCLK is stopped and 
    * - DR35
      - A core reset during March C- clears the MBIST control a few nanoseconds after a CLK edge at which an engine made an access, so ``A_BIST_EN`` falls in the cycle after an access, which the macro forbids.
      - serious
-     - Open. The change adds no function, and this behaviour is older than it. After such a reset ``FRAME_VALID`` is clear and the next whole-frame update rewrites every word before it is shown, so only the macro's contents are at risk. The proposed fix, ``A_BIST_EN`` from a flop that only ``RST_N`` resets, is listed for the next change of the MBIST control.
-     - not covered: no run applies a core reset during MBIST
+     - Fixed in a later change. ``A_BIST_EN`` comes from a flop that only ``RST_N`` resets, and the core reset clears it at the first edge after the engines' operation registers have cleared, so that edge and the next see no access (plan, Memory BIST).
+     - core_reset run, core resets during March C- with the macro model's guard check on
    * - DR36
      - Under TEST_MODE the FIFO read side would still take the soft reset requests, which the reset synchronizers' bypass does not reach, and could flush or discard while the write side keeps its pointers.
      - serious
@@ -281,8 +281,8 @@ A link reset alone in a full-rate burst, a link reset while LCLK is stopped and 
    * - DR37
      - With ``-ignore_clock_latency`` the 11.1 ns bound leaves out the clock spreads at both ends (0.375 and 0.445 ns at the slow corner in run 13), so two bits of a Gray pointer could arrive more than one LCLK period apart if one path took the whole bound.
      - serious
-     - Open. The bound is release 1.0's and this change does not alter it. The pointer paths are short and lie inside the west strip, far below the bound, but no check holds them to a tighter figure.
-     - sign-off crossings and timing at the slow and fast corners (the bound only)
+     - Fixed in a later change. The Gray pointer paths into the two ``gray_sync`` get 9.0 ns, derived in the plan (Modes and constraints) from the LCLK period, the clock spreads and the derating.
+     - sign-off timing at every corner (the bound), ``make clock-report`` (the spreads)
    * - DR38
      - The Crossings table no longer listed the core reset request, RCLK to CLK.
      - minor

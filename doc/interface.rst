@@ -594,6 +594,7 @@ The engines run at once, each testing its macros in turn, so the whole test take
 While MBIST runs ``STATUS.BIST_BUSY`` is set, ``STATUS.FRAME_VALID`` keeps its value, scanout timing continues with ``PIX`` at 0, and link words are discarded and counted.
 At the end ``BIST_STATUS.DONE`` and ``IRQ_STATUS.BIST_DONE`` are set, ``BIST_FAIL`` holds one bit for each macro that returned a wrong word, and ``FRAME_VALID`` is clear.
 A new start clears ``DONE``, ``FAIL`` and ``BIST_FAIL``.
+A core reset stops a running test without setting ``DONE`` or ``IRQ_STATUS.BIST_DONE``, and the frame memory's contents are then undefined until they are written again.
 
 Resets
 ======

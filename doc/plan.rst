@@ -919,6 +919,10 @@ Between them the runs must cover the following.
      - core_reset, link_reset and ring_reset runs
    * - ``RST_N`` in mid-traffic, register reset values, the service edges after release, and TEST_MODE with the soft resets
      - chip_reset run
+   * - ``RST_N`` falling between CLK edges during a full-rate burst, at 15 points of the burst, each followed by register reset values and an update
+     - chip_reset run, with the assertions on the update FIFO's outputs
+   * - A core reset at four points of March C-, then MBIST again and an update
+     - core_reset run, with the macro model's ``A_BIST_EN`` guard check
    * - MBIST during scanout and an update burst, a planted macro fault, the frame after MBIST
      - mbist run, with an assertion in the bench's macro model that no access meets an ``A_BIST_EN`` change, and MBIST started at eight offsets against the scanout reads (model case MC4)
 
