@@ -70,13 +70,13 @@ set_max_delay 11.1 -ignore_clock_latency -from [get_clocks LCLK] -to [get_clocks
 set_false_path -hold -from [get_clocks LCLK] -to [get_clocks CLK]
 # update FIFO write pointer: a tighter bound, so that its Gray bits still land within one LCLK period of each
 # other once the launch and capture clock spreads are added
-set_max_delay 9.0 -ignore_clock_latency -from [get_clocks LCLK] -to [get_pins u_core.u_update_fifo.u_write_pointer_sync.stage1*/D]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks LCLK] -to [get_pins u_core.u_update_fifo.u_write_pointer_sync.stage1*/D]
 # core to link: read pointer and settings, bounded to one link period
 set_max_delay 11.1 -ignore_clock_latency -from [get_clocks CLK] -to [get_clocks LCLK]
 # no hold check across the asynchronous core to link crossing
 set_false_path -hold -from [get_clocks CLK] -to [get_clocks LCLK]
 # update FIFO read pointer: the same tighter bound as the write pointer
-set_max_delay 9.0 -ignore_clock_latency -from [get_clocks CLK] -to [get_pins u_core.u_update_fifo.u_read_pointer_sync.stage1*/D]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks CLK] -to [get_pins u_core.u_update_fifo.u_read_pointer_sync.stage1*/D]
 # ring to core: handshake crossings, bounded to one core period
 set_max_delay 11.1 -ignore_clock_latency -from [get_clocks RCLK] -to [get_clocks CLK]
 # no hold check across the asynchronous ring to core crossing

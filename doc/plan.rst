@@ -198,9 +198,10 @@ The clock domains meet only at synchronizers and handshakes.
 Every crossing carries ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, and no clock groups are declared between the domains.
 The bound is 11.1 ns, one LCLK period, the shorter of the two periods at the update FIFO, so a synchronized level or toggle is taken within one cycle of the receiving clock.
 It covers the data path only and leaves out the clock arrival at both ends.
-The Gray pointer paths into the two ``gray_sync`` therefore get 9.0 ns.
-Two bits of a pointer then reach their synchronizer at most 9.0 ns plus the spreads of the launching and the capturing registers apart.
-The spreads are held to 0.5 ns in each clock (`Clock tree`_), and 5% derating on insertion delays of up to 3.5 ns adds 0.35 ns to each, so the bits arrive within 10.7 ns of each other, less than one LCLK period.
+The Gray pointer paths into the two ``gray_sync`` therefore get 8.0 ns.
+Two bits of a pointer change at least one LCLK period apart, less the 0.35 ns clock uncertainty, and reach their synchronizer at most the bound plus the spreads of the launching and the capturing registers apart.
+The spreads are held to 0.5 ns in each clock (`Clock tree`_), and the derating of plus and minus 5% on insertion delays of up to 3.5 ns widens each by 0.35 ns, so the bits arrive within 9.7 ns of each other.
+With 0.2 ns for the first stage's setup and hold window, 10.25 ns of the 11.111 ns period is used.
 ``RST_N`` is an asynchronous input with the same kind of bound to the reset synchronizers.
 
 .. list-table:: Crossings
@@ -211,7 +212,7 @@ The spreads are held to 0.5 ns in each clock (`Clock tree`_), and 5% derating on
      - Method
    * - Update FIFO entries
      - LCLK, CLK
-     - Gray pointers through two-flop synchronizers (``gray_sync`` or ``bit_sync``), storage read only after the pointer has crossed
+     - Gray pointers through two-flop synchronizers (``gray_sync``), storage read only after the pointer has crossed
    * - FIFO release (``write_open``)
      - CLK, LCLK
      - ``bit_sync``
@@ -305,6 +306,7 @@ A ring register that resets the ring would otherwise clear itself within the res
      - all ring registers at their reset values, ``IRQ`` low, frames pass unchanged during the pulse
 
 The handshakes use a request toggle and an acknowledge toggle and take only the chip reset, because a ring reset between their transfers could change a copy while the other side takes it.
+A BIST start or a count clear rides in one transfer only, so the copies that follow, also after a core reset, do not repeat it.
 The sender sends again continuously, so the copies follow within 16 RCLK cycles.
 The ring reset holds back the status take while it lasts, so the first copy after the pulse can be older and the current one follows within about five RCLK cycles, and events that had not reached ``IRQ_STATUS`` before the reset set it after the pulse.
 The interface (Resets) states the edge after each release from which the link and the ring serve again.
@@ -848,8 +850,10 @@ The macro forbids any access in the cycle before and after ``A_BIST_EN`` changes
 5. Functional access resumes two cycles later.
 
 A core reset during MBIST ends the test in the same order.
-The engines' operation registers take the core reset, so no macro is accessed at the next edge, and ``A_BIST_EN``, which only ``RST_N`` resets, falls at that edge.
-The core stays in reset for at least eight cycles after that, so functional access resumes long after the guard cycle.
+The engines' operation registers and ``A_BIST_EN`` are reset only by ``RST_N``, and the core reset clears them synchronously, so every path into the macros stays a timed CLK path.
+The operation registers clear at the first edge after the reset is applied, so the macros see their last access at that edge, and ``A_BIST_EN`` falls at the first edge at which no macro is accessed.
+Functional access resumes no sooner than eight cycles later.
+A chip reset during MBIST clears ``A_BIST_EN`` and the engines together and can corrupt the words being accessed, which no frame uses after a chip reset.
 
 Because ``A_BIST_EN`` changes only twice, the guard cycles are paid once, about ten cycles in all.
 March C- leaves every word at zero, so ``FRAME_VALID`` is cleared and scanout sends black until a whole-frame update completes.

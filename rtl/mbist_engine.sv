@@ -129,26 +129,33 @@ module mbist_engine #(
     end
   end
 
-  // a core reset clears the operation register at once but A_BIST_EN only at the next edge,
-  // because the macro allows no access at the edge before A_BIST_EN changes
+  // the macro allows no access at the edge before A_BIST_EN changes, so a core reset clears
+  // A_BIST_EN only at the first edge at which the operation register is idle
   always_ff @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       bist_en <= '0;
     end else if (core_reset) begin
-      bist_en <= '0;
+      if (!(|bist_men)) begin
+        bist_en <= '0;
+      end
     end else begin
       bist_en <= en_next;
     end
   end
 
-  // operation register on the BIST pins
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // operation register on the BIST pins. The core reset clears it synchronously rather than
+  // through core_rst_n, so that every path into the macros is a timed CLK path
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
       bist_men <= '0;
       bist_wen <= 1'b0;
       bist_ren <= 1'b0;
       bist_addr <= '0;
       bist_data <= 1'b0;
+    end else if (core_reset) begin
+      bist_men <= '0;
+      bist_wen <= 1'b0;
+      bist_ren <= 1'b0;
     end else begin
       for (int slot = 0; slot < BAND_COUNT; slot++) begin
         bist_men[slot] <= state_q == ENGINE_MARCH && band_q == INDEX_WIDTH'(slot);
