@@ -308,3 +308,54 @@ A link reset alone in a full-rate burst, a link reset while LCLK is stopped and 
      - minor
      - The plan and the interface now state both.
      - ring_reset run
+
+Review of the MBIST stop and the pointer bound
+==============================================
+
+The new paragraph on a core reset during MBIST, the Gray pointer bound in Modes and constraints, and the Resets and Clock tree sections were reviewed by reading the requirements and the changed plan and working cases through them by CLK and LCLK edge.
+A core reset in mid-element, at a band change with five engines, at the edge at which ``A_BIST_EN`` rises and the one after, one or two cycles before the normal end, and while MBIST waits for functional idle, a quick release, MBIST started again, the read pointer's margin, the minimum data delay, the FIFO storage paths and the link reset flush were worked and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR43
+     - With the 9.0 ns bound, two bits of the write pointer that change at successive LCLK edges, 11.111 ns less the 0.35 ns uncertainty apart, could reach the first stage 10.7 ns apart, which leaves 0.06 ns, less than the flop's setup and hold window. A CLK edge in both windows could read a pointer two entries back.
+     - serious
+     - The bound is 8.0 ns. The derivation in the plan now counts the uncertainty and a 0.2 ns window, and uses 10.25 ns of the period.
+     - sign-off timing at every corner (the bound), ``make clock-report`` (the spreads)
+   * - DR44
+     - If the BIST start rode in the configuration copy as a level, the copy reloaded after a core reset would start MBIST again unasked.
+     - serious
+     - Holds in the design. A BIST start or count clear rides in one transfer only, and the handshake takes only the chip reset. The plan now says so.
+     - core_reset run, ``BIST_BUSY`` clear after each release from a reset during MBIST; a reset after a finished MBIST with no new start is not run
+   * - DR45
+     - The operation registers cleared through ``core_rst_n``, whose clear-to-output arcs the timer does not time, so nothing held the clear ahead of the next macro edge.
+     - minor
+     - The operation registers take only ``RST_N``, and the core reset clears them synchronously. ``A_BIST_EN`` falls at the first edge at which they are idle.
+     - core_reset run; sign-off timing for the paths
+   * - DR46
+     - A chip reset during MBIST clears ``A_BIST_EN`` and the engines in the cycle of an access.
+     - minor
+     - No change. The words being accessed can be corrupted, and no frame uses them after a chip reset. The plan states it.
+     - not covered: no run applies ``RST_N`` during MBIST
+   * - DR47
+     - A core reset in the second March element leaves part of each macro at all ones, and a partial update after it would show white if it could set the frame valid.
+     - minor
+     - Holds in the design. Only a whole-frame update sets ``FRAME_VALID`` (interface, Frame memory), and the interface now says that the contents are undefined after a stopped test.
+     - core_reset run, frame-valid state after each trial's update
+   * - DR48
+     - The crossings table allowed ``bit_sync`` for the FIFO pointers, whose paths the 8.0 ns bound would not name.
+     - minor
+     - The table names ``gray_sync`` alone. The bound names the first-stage D pins of both ``gray_sync``. No check counts the pins that it matches.
+     - sign-off sdc check (the names match)
+   * - DR49
+     - The window before the write side closes after a core reset, one CLK cycle, the bound and two LCLK stages, was read as 45.1 ns or five LCLK edges.
+     - minor
+     - Holds as stated. The first synchronizer stage captures at the first LCLK edge after one CLK cycle plus the path, which is less than three LCLK periods even with CLK's later insertion, and the second stage adds one edge, so at most four LCLK edges accept words.
+     - core_reset run (``LOST_WORDS`` after a reset in mid-burst)
