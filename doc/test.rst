@@ -189,7 +189,8 @@ Each engine runs the six elements below over all 2048 words, one operation per C
      - 20,480
 
 ``A_BIST_EN`` rises on all ten macros together once the functional accesses have stopped, and falls on all of them together after the last compare (Lemongrass-TCON plan, Memory BIST).
-A core reset during the test stops the engines at once, and ``A_BIST_EN`` falls at the next edge, so no macro is accessed at either edge. The results are then cleared, and the test can be started again after the release.
+A core reset during the test clears the engines' operation registers at the next edge and ``A_BIST_EN`` at the first edge after that with no access, so no macro is accessed in the cycle before or after the change.
+The results are then cleared, and the test can be started again after the release.
 The testbench's figure ``mbist_cycles`` counts from the idle cycle before the rise to the second cycle after the fall.
 With one macro per engine, the test of one macro and the test of all ten take the same time.
 
