@@ -1,6 +1,7 @@
 # last stage on the routed database: every driver that sign-off's extraction of the rounds' layout puts over
-# its capacitance limit gets a buffer beside it that takes the whole wire. Only the nets that the buffers touch
-# are routed again, so the rest of the layout, its timing and its hold buffers stay as the rounds left them.
+# its capacitance limit gets a buffer beside it that takes the whole wire, and every register that an input pad
+# drives and that misses hold gets a delay cell. Only the nets that these cells touch are routed again, so the
+# rest of the layout, its timing and its hold buffers stay as the rounds left them.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_2048x64_c2_bm_bist
 set libraries [dict create \
@@ -68,6 +69,29 @@ foreach name [lsort -unique $drivers] {
   incr buffers
 }
 utl::info FLW 132 "$buffers drivers over their capacitance limit by extraction get a buffer."
+
+# a register fed straight from an input pad that extraction still puts short of hold gets a delay cell beside it,
+# because the rounds' hold repair leaves the nets that a pad drives alone; 0.05 ns is the last round's margin
+set delays 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_IOPadIn* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm p2c] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] ne "CORE"} continue
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack >= 0.05} continue
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_dlygate4sd3_1 \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name pad_hold_buffer_$delays -net_name pad_hold_net_$delays
+    utl::info FLW 136 "[$net getName] gets pad_hold_buffer_$delays, [get_full_name $pin] was [format %.3f $slack] ns short of hold."
+    incr delays
+    break
+  }
+}
+utl::info FLW 137 "$delays pad nets get a delay cell for hold."
 
 detailed_placement
 check_placement -verbose
