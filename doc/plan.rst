@@ -804,7 +804,9 @@ Release 1.0 had a third round ahead of these (``eco1``) that added the clock buf
 The resizer judges every net it examines by its own placement estimate, which can be less than half of the extracted capacitance where a net runs past a macro column, and a resized load drops a net's extracted parasitics.
 Each repair round therefore reads the extracted parasitics back for every net whose pins it left unchanged, gives each driver that extraction still puts over its capacitance limit a buffer beside it, and repairs again.
 Each round removes the fillers, places only the cells it adds, resizes or moves, routes only their nets again, repeats antenna repair and routing until no net breaks the rule (at most three passes), and inserts the fillers again.
-The seal ring and metal fill are added to the GDS after the last round.
+A final stage on the routed database (``eco_cap``, ``flow/eco_cap.tcl``) reads the second round's extraction and touches only what it still finds.
+A driver over its capacitance limit gets a buffer beside it, and a register that an input pad drives and that is short of the 0.05 ns hold margin gets a delay cell beside it, because the resizer's hold repair leaves the nets that a pad drives alone.
+The seal ring and metal fill are added to the GDS after that stage.
 The resizer does not repair clock-gating checks, so the enables of the band clock gates are closed by the electrical repair of their drivers.
 
 The buffers that design repair adds are counted by cause (slew, capacitance, fanout, long wire) in each run's record, with the nets that make the largest class, and are changed at their cause only where a report shows one.
