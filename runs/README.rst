@@ -178,3 +178,13 @@ WNS and TNS are setup slack at the slow corner in func mode, hold is at the fast
      - no marker (main and density decks); LVS 24 of 24
      - 587,040
      - r16_clean_signoff.rst
+   * - 17
+     - c55643f (RTL and constraints of the MBIST stop, FIFO checks and pointer bound)
+     - ``make gds`` from a clean clone, then both sign-off configurations: slack failed at one hold endpoint (LINK_LOCK to ``capture_lock``, a pad net the resizer does not buffer); every other check passed
+     - +1.127 (sign-off)
+     - 0
+     - -0.175 (slow)
+     - 0
+     - no marker (main and density decks); LVS 24 of 24
+     - 600,182
+     - r17_mbist_stop.rst
