@@ -87,7 +87,7 @@ set labels {
   balance "clock balancing delay cells"
   tree_edit "clock mux, macro pin and far-register buffers"
   flow_hold "hold buffers, flow repair"
-  round_hold "hold buffers, routed round (func and shift)"
+  round_hold "hold buffers, routed rounds and final stage"
   design "design repair buffers"
   setup "setup repair buffers"
   resize "resizing of synthesized cells"
@@ -142,6 +142,7 @@ dict for {name entry} $final {
       clock_balance_* {set class balance}
       clkmux_buffer_* - macro_clock_buffer_* - clock_far_buffer_* {set class tree_edit}
       hold* {set class [expr {[dict get $first $name] in {eco2 eco} ? "round_hold" : "flow_hold"}]}
+      pad_hold_buffer_* {set class round_hold}
       wire* - fanout* - load_slew* - max_cap* - max_length* - extracted_cap_buffer_* {set class design}
       rebuffer* - split* - clone* {set class setup}
     }
@@ -192,7 +193,7 @@ set block [[$db getChip] getBlock]
 set hold_count 0
 set scan_count 0
 foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} continue
+  if {![string match hold* [$inst getName]] && ![string match pad_hold_buffer_* [$inst getName]]} continue
   incr hold_count
   set current $inst
   set at_scan 0

@@ -68,7 +68,7 @@ foreach inst [$block getInsts] {
     extracted_cap_buffer* {set class extracted_cap_buffer}
     rebuffer* {set class rebuffer}
     split* {set class split}
-    hold* {set class hold}
+    hold* - pad_hold_buffer* {set class hold}
     _* - *.* {continue}
     default {set class other}
   }
