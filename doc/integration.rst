@@ -2,13 +2,13 @@
 Lemongrass-TCON integration notes
 =================================
 
-Lemongrass-TCON is delivered as a complete IHP SG13G2 die of 3980 x 3980 um (run 16) with 73 pads, seal ring and metal fill.
+Lemongrass-TCON is delivered as a complete IHP SG13G2 die of 3980 x 3980 um (run 18) with 73 pads, seal ring and metal fill.
 On the board it sits between an eDP receiver PHY on the west side and the connector of a 320x240 RGB565 panel on the east side.
 The behaviour at the pins and registers is specified in Lemongrass-TCON interface, and the pads are numbered in bond order in Pad list.
 
-The layout described here is run 16, a clean ``make signoff`` from a fresh clone at commit 8cea7cb with an empty build folder, whose clock trees, scan order and tie cells are described in Lemongrass-TCON plan, Clock tree and Scan, and whose reset scheme is described in Lemongrass-TCON plan, Resets.
+The layout described here is run 18, a clean ``make signoff`` from a fresh clone at commit 457ee0f with an empty build folder, whose clock trees, scan order and tie cells are described in Lemongrass-TCON plan, Clock tree and Scan, and whose reset scheme is described in Lemongrass-TCON plan, Resets.
 Its whole sign-off run gives SIGNOFF PASS, with 29 checks passed and the frozen, rebuilt, levels, faults and record checks not applicable, and so does the mbist configuration, which runs every check again with all ten BIST engines in the power and drop workload.
-Setup is met in all three modes with a worst slack of +0.104 ns, and hold with +0.097 ns.
+Setup is met in all three modes with a worst slack of +1.127 ns, and hold with +0.065 ns.
 The run finds no capacitance, slew or fanout miss, no antenna violation and no DRC marker outside the kit's own pad cells, and LVS matches.
 The project's own checks also pass on this layout.
 Release 1.0 is the layout of run 11 (flow 6c73d98), and the figures of this document that changed from it are given beside run 11's where the change matters to the board.
@@ -112,19 +112,19 @@ Its figures rest on the power figures below and are estimates for the same reaso
      - Run
    * - Grid segments, vias and core supply pads, update workload and all BIST engines running
      - every one within its limit
-     - run 16
+     - run 18
    * - Current in each VDD pad, all BIST engines running
-     - 24.9 to 30.5 mA, limit 1,040 mA
-     - run 16
+     - 24.9 to 30.4 mA, limit 1,040 mA
+     - run 18
    * - Current in each VSS pad, all BIST engines running
-     - 26.6 to 33.5 mA, limit 1,200 mA
-     - run 16
+     - 26.7 to 33.5 mA, limit 1,200 mA
+     - run 18
    * - Current in each VDD pad, update workload
-     - 2.3 to 4.5 mA, limit 1,040 mA
-     - run 16
+     - 2.3 to 4.6 mA, limit 1,040 mA
+     - run 18
    * - Current in each VSS pad, update workload
-     - 2.4 to 4.7 mA, limit 1,200 mA
-     - run 16
+     - 2.4 to 4.8 mA, limit 1,200 mA
+     - run 18
    * - Current in the IOVDD and IOVSS pads
      - not analysed
      -
@@ -155,20 +155,20 @@ The three input clocks are asynchronous to each other, and PCLK leaves the chip 
      - south-west
      - 85 MHz (11.765 ns)
      - oscillator, running whenever the chip is out of reset
-     - 3.165 ns (registers 2.921 to 3.362 ns)
-     - run 16
+     - 3.160 ns (registers 2.873 to 3.316 ns)
+     - run 18
    * - ``LCLK``
      - west
      - 90 MHz (11.111 ns)
      - forwarded by the PHY, may stop no sooner than 32 cycles after the last symbol
-     - 1.986 ns (registers 1.885 to 2.141 ns)
-     - run 16
+     - 1.980 ns (registers 1.824 to 2.147 ns)
+     - run 18
    * - ``RCLK``
      - south-east
      - 10 MHz (100 ns)
      - shared with the PHY
-     - 1.715 ns (registers 1.701 to 1.740 ns)
-     - run 16
+     - 1.718 ns (registers 1.701 to 1.742 ns)
+     - run 18
    * - ``PCLK``
      - east, output
      - 10.625 MHz (94.12 ns)
@@ -179,35 +179,36 @@ The three input clocks are asynchronous to each other, and PCLK leaves the chip 
 The insertion delays are the mean over each clock's registers, as ``make clock-report`` finds them on the final database with sign-off's extracted parasitics.
 The clock tree step puts delay cells in front of the early branches of the CLK and LCLK trees to balance their registers (Lemongrass-TCON plan, Clock tree).
 Against release 1.0 (run 11: CLK 3.384 ns, LCLK 3.022 ns, RCLK 1.723 ns) the mean insertion of CLK is 0.22 ns and that of LCLK 1.04 ns shorter, mostly because LCLK's root net no longer runs to the middle of the core.
-The spread among ordinary registers at the slow corner is 0.441 ns on CLK, 0.255 ns on LCLK and 0.039 ns on RCLK, so ``make clock-report`` flags none against its 0.5 ns target (release 1.0 had 0.722 and 0.729 ns on CLK and LCLK).
-The clock pins of the ten macros are reached at 2.857 ns on average, 0.293 ns ahead of the registers that capture their read data (0.286 to 0.302 ns by band).
+The spread among ordinary registers at the slow corner is 0.443 ns on CLK, 0.323 ns on LCLK and 0.042 ns on RCLK, so ``make clock-report`` flags none against its 0.5 ns target (release 1.0 had 0.722 and 0.729 ns on CLK and LCLK).
+The clock pins of the ten macros are reached at 2.852 ns on average, 0.294 ns ahead of the registers that capture their read data (0.286 to 0.302 ns by band).
 
 ``LINK_SYM`` and ``LINK_LOCK`` must change 1.0 to 4.4 ns after the rising edge of LCLK at the pin.
 ``RING_IN`` may change up to 45 ns after a rising edge of RCLK, and ``RING_OUT`` and ``IRQ`` are valid from 45 ns before the next rising edge.
-In run 16 every hold, recovery and removal check is met in func, mbist and shift at all three corners, these inputs included.
-At the slow corner the registers that capture ``LINK_SYM`` and ``LINK_LOCK`` lie within 0.118 ns of the mean insertion of LCLK (0.034 ns in run 11).
+In run 18 every hold, recovery and removal check is met in func, mbist and shift at all three corners, these inputs included.
+At the slow corner the registers that capture ``LINK_SYM`` and ``LINK_LOCK`` lie within 0.010 ns of the mean insertion of LCLK (0.034 ns in run 11).
 ``make port-timing`` gives the worst slack at these pins from the final database and sign-off's parasitics, one session a corner, with the func constraints:
 
-.. list-table:: Worst slack at the data pins, func constraints (run 16)
+.. list-table:: Worst slack at the data pins, func constraints (run 18)
    :header-rows: 1
 
    * - Pins
      - Setup, slow / typical / fast
      - Hold, slow / typical / fast
    * - ``LINK_SYM[26:0]``, ``LINK_LOCK``
-     - +5.184 / +5.673 / +5.941 ns (``LINK_SYM[23]``)
-     - +0.222 / +0.451 / +0.602 ns (``LINK_SYM[24]``)
+     - +5.173 / +5.700 / +5.972 ns (``LINK_SYM[24]``, ``LINK_SYM[14]`` at the fast corner)
+     - +0.193 / +0.440 / +0.604 ns (``LINK_SYM[17]``)
    * - ``RING_IN``
-     - +48.056 / +50.834 / +52.303 ns
-     - +1.085 / +0.585 / +0.304 ns
+     - +47.024 / +50.228 / +51.933 ns
+     - +1.227 / +0.663 / +0.358 ns
    * - ``PIX[15:0]``, ``DE``, ``HSYNC``, ``VSYNC``
-     - +29.320 / +29.668 / +29.843 ns (``PIX[0]``)
-     - +11.954 / +12.368 / +12.658 ns (``PIX[11]``, ``PIX[10]`` at the fast corner)
+     - +29.772 / +29.913 / +29.967 ns (``PIX[0]``)
+     - +12.122 / +12.451 / +12.692 ns (``PIX[7]``)
    * - ``RING_OUT``, ``IRQ``
-     - +47.344 / +50.130 / +51.521 ns (``IRQ``)
-     - +6.085 / +3.542 / +2.338 ns (``RING_OUT``)
+     - +47.105 / +49.996 / +51.448 ns (``IRQ``)
+     - +6.308 / +3.664 / +2.406 ns (``RING_OUT``)
 
-The link inputs' hold slack at the slow corner is +0.222 ns, against +0.283 ns in run 11, close to what the flow's hold repair leaves at its margin of 0.15 ns.
+The link inputs' hold slack at the slow corner is +0.193 ns, against +0.283 ns in run 11, close to what the flow's hold repair leaves at its margin of 0.15 ns.
+``LINK_LOCK`` drives its register straight from the pad, and its delay cell comes from the final stage on the routed layout, because the resizer's hold repair does not buffer a net that a pad drives (Lemongrass-TCON plan, Implementation flow).
 
 PCLK and the east outputs
 -------------------------
@@ -227,13 +228,13 @@ The nominal margins follow from the CLK period (Lemongrass-TCON plan, PCLK and t
    * - Setup before the PCLK rise
      - 40 ns
      - 30.6 ns
-     - 29.32 ns (``PIX[0]``, func at the slow corner)
-     - run 16
+     - 29.77 ns (``PIX[0]``, func at the slow corner)
+     - run 18
    * - Hold after the PCLK rise
      - 10 ns
      - 13.5 ns
-     - 11.95 ns (``PIX[11]``, func at the slow corner), 12.66 ns at the fast corner
-     - run 16
+     - 12.12 ns (``PIX[7]``, func at the slow corner), 12.69 ns at the fast corner
+     - run 18
 
 Reset
 =====
@@ -262,13 +263,13 @@ Scan and memory BIST
 
 ``TEST_MODE`` and ``SCAN_EN`` must be held low on the board in operation.
 In scan test ``TEST_MODE`` is high, the tester shifts the six chains from ``LINK_SYM[5:0]`` to ``PIX[5:0]`` on CLK at 20 MHz (50 ns) with ``SCAN_EN`` high, and it holds LCLK and RCLK low.
-Run 16 has 833 to 835 flops on each chain and 12 lockup latches (Lemongrass-TCON scan and memory BIST, Chains).
+Run 18 has 833 to 835 flops on each chain and 12 lockup latches (Lemongrass-TCON scan and memory BIST, Chains).
 The macro contents are undefined after scan test, so a chip reset with ``TEST_MODE`` low and a whole-frame update must follow.
 The pin settings, the tester window and the chain table are given in Lemongrass-TCON scan and memory BIST, Scan.
 
 Memory BIST is started by a ring write of 1 to ``BIST_CTRL.START`` and tests all ten macros at once at 85 MHz.
 Its end sets ``BIST_STATUS.DONE`` and ``IRQ_STATUS.BIST_DONE``, and ``BIST_FAIL`` holds one bit for each macro that failed.
-The test takes 20,486 CLK cycles (the testbench mbist run on the RTL and on the final netlist, in the bench and gatesim items of run 16), and the frame is invalid afterwards.
+The test takes 20,486 CLK cycles (the testbench mbist run on the RTL and on the final netlist, in the bench and gatesim items of run 18), and the frame is invalid afterwards.
 The procedure and the ring frames are given in Lemongrass-TCON scan and memory BIST, Memory BIST.
 
 Power and static drop
@@ -286,13 +287,13 @@ The drop is static and is fed at the bond pads of the four VDD and four VSS pads
      - Static drop, worst core rail (estimate)
      - Run
    * - Update workload (testbench workload run)
-     - 21.8 mW (25.9 mW in run 11)
-     - 0.19% of 1.2 V
-     - run 16
+     - 21.9 mW (25.9 mW in run 11)
+     - 0.17% of 1.2 V
+     - run 18
    * - All ten BIST engines running (mbist run, while every macro is on its BIST port)
-     - 133.0 mW (138.9 mW in run 11)
+     - 132.8 mW (138.9 mW in run 11)
      - 0.62% of 1.2 V
-     - run 16
+     - run 18
 
 The specification's limit is a drop of 3% on each core rail in both workloads.
 

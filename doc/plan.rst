@@ -508,7 +508,7 @@ Size
 The planned size is about 31,000 cells after scan, clock tree and repair.
 The first synthesis gave 18,991 logic cells (buffers and ties excluded) with five engines, and each further engine adds about 110 cells, so ten engines come nearest to the planned size.
 With ten engines and the link side re-pipelined, synthesis gives 20,270 logic cells (run 3, and 21,887 cells with its ties and buffers).
-Scan, the clock trees, hold and design repair and the rounds on the routed layout bring the final layout to 29,297 standard cells besides fill, decap and tap cells (run 16), and the standard-cell area grows 1.50 times from synthesis to 0.587 mm2.
+Scan, the clock trees, hold and design repair and the stages on the routed layout bring the final layout to 29,597 standard cells besides fill, decap and tap cells (run 18), and the standard-cell area grows 1.53 times from synthesis to 0.600 mm2.
 Release 1.0 had 34,293 cells and 0.660 mm2 (run 11), and the difference is mostly in tie cells, clock tree buffers and hold buffers.
 Both are smaller than the plan's estimate of 0.85 mm2, and the die stays sized by utilization.
 
@@ -518,78 +518,78 @@ Both are smaller than the plan's estimate of 0.85 mm2, and the die stays sized b
    * - Class
      - Run 11 cells
      - Run 11 area (um2)
-     - Run 16 cells
-     - Run 16 area (um2)
+     - Run 18 cells
+     - Run 18 area (um2)
    * - synthesis
      - 21,887
      - 392,702
-     - 21,590
-     - 390,218
+     - 21,937
+     - 392,927
    * - buffers and a tie cell removed after synthesis
      - -1,617
      - -13,327
-     - -1,641
-     - -13,844
-   * - scan flops replacing plain flops (5,006 changed in run 11, 5,000 in run 16)
+     - -1,711
+     - -14,276
+   * - scan flops replacing plain flops (5,006 changed in run 11, 5,000 in run 18)
      - 0
      - 72,948
      - 0
-     - 72,855
+     - 72,888
    * - lockup latches, their ties and the chain-end muxes
      - 30
      - 544
-     - 27
-     - 523
+     - 26
+     - 526
    * - tie cells
      - 2,663
      - 19,327
-     - 570
-     - 4,137
+     - 601
+     - 4,362
    * - clock tree buffers
      - 1,741
      - 65,248
-     - 1,731
-     - 52,966
+     - 1,690
+     - 51,959
    * - delay cells that balance the clock trees
      - 304
      - 3,108
-     - 85
-     - 978
+     - 91
+     - 1,011
    * - clock mux, macro pin and far-register buffers
      - 85
      - 3,856
-     - 43
-     - 1,951
+     - 48
+     - 2,177
    * - hold buffers of the flow
      - 2,827
      - 46,164
-     - 608
-     - 9,928
-   * - hold buffers of the rounds on the routed layout (functional and shift)
+     - 563
+     - 9,194
+   * - hold buffers of the rounds on the routed layout (functional and shift) and of the final stage
      - 328
      - 5,356
-     - 289
-     - 4,719
+     - 105
+     - 1,715
    * - design repair buffers (slew, capacitance, fanout, long wires)
      - 5,607
      - 61,365
-     - 5,547
-     - 59,621
+     - 5,641
+     - 72,064
    * - setup repair buffers and resized cells
      - 18
      - 851
-     - 3
-     - 566
+     - 122
+     - 3,023
    * - antenna diodes
      - 420
      - 2,286
-     - 445
-     - 2,422
+     - 484
+     - 2,635
    * - final layout
      - 34,293
      - 660,427
-     - 29,297
-     - 587,040
+     - 29,597
+     - 600,204
 
 Refresh timing
 ==============
@@ -708,7 +708,7 @@ Each starts at a ``clock_mux`` that selects CLK under TEST_MODE, so that all sca
 The two flops of the ring's descrambler-setting synchronizer (``u_reg_ring.u_descramble_sync``) are clocked by LCLK and are placed in the west strip with the rest of the link domain, so that no LCLK net leaves the west strip.
 The ring's register crosses to them under the 11.1 ns bound of the RCLK to LCLK crossing.
 In release 1.0 they sat in the east strip behind a copy of the LCLK mux, and LCLK's root net ran from the west pad to the middle of the core to reach both muxes, so the west mux's input came at 1.79 ns at the slow corner, 1.2 ns after the pad's buffer (run 12's placement).
-LCLK's mean insertion at the slow corner is 1.99 ns in run 16, against 3.02 ns in run 11.
+LCLK's mean insertion at the slow corner is 1.98 ns in run 18, against 3.02 ns in run 11.
 
 Each band has a clock gate (``clock_gate``) that feeds the macro's ``A_CLK`` and ``A_BIST_CLK``, the band's per-macro input register and its DOUT capture register.
 It is open from the cycle in which a request for the band reaches the per-macro input register until the capture edge after the access, and throughout MBIST on the band.
@@ -733,7 +733,7 @@ RCLK's tree is left alone, and the macros, which hang on their band gates' outpu
 The trim is held to at most 150 delay cells and a spread of at most 0.5 ns among the ordinary registers of each clock at every corner on the final layout, with sign-off's parasitics (``make clock-report``).
 That report also gives each clock's mean insertion and the number of cells from its pad.
 
-.. list-table:: Clock trees on the final layout, sign-off's parasitics (run 16)
+.. list-table:: Clock trees on the final layout, sign-off's parasitics (run 18)
    :header-rows: 1
 
    * - Clock
@@ -741,20 +741,20 @@ That report also gives each clock's mean insertion and the number of cells from 
      - Mean insertion, slow
      - Cells from the pad (least, mean, most)
    * - CLK
-     - 0.441 / 0.303 / 0.216 ns
-     - 3.17 ns
+     - 0.443 / 0.290 / 0.219 ns
+     - 3.16 ns
      - 13, 15, 18
    * - LCLK
-     - 0.255 / 0.175 / 0.131 ns
-     - 1.99 ns
-     - 8, 9, 11
+     - 0.323 / 0.216 / 0.160 ns
+     - 1.98 ns
+     - 7, 9, 11
    * - RCLK
-     - 0.039 / 0.030 / 0.026 ns
+     - 0.042 / 0.028 / 0.022 ns
      - 1.72 ns
      - 8, 8, 8
 
-The trim took 85 delay cells (978 um2) in run 16, and the tree 1,731 buffers (52,966 um2).
-RCLK's tree is not trimmed; its spread was 0.146 ns in run 13 and is 0.039 ns in run 16, against 0.03 ns in release 1.0.
+The trim took 91 delay cells (1,011 um2) in run 18, and the tree 1,690 buffers (51,959 um2).
+RCLK's tree is not trimmed; its spread was 0.146 ns in run 13 and is 0.042 ns in run 18, against 0.03 ns in release 1.0.
 
 The tree is built and balanced in the functional constraints, with TEST_MODE at 0.
 In shift mode every register is clocked from the CLK pad, the LCLK and RCLK trees through their muxes, so their registers come later than CLK's own by the mux and the part of CLK's tree ahead of it. Each chain crosses between roots only through a lockup latch (`Scan`_).
@@ -824,7 +824,7 @@ Each slice is cut into squares as tall as the slice, which are taken from west t
 A chain then leaves a gated tree at most once in a square, and its shift paths run between registers that the tree balances against each other.
 In run 13 the tree step put in 526 hold buffers, against 1,659 with the order of release 1.0 on the same floorplan, and 97 hold buffers of the final layout sit in front of a scan data input, against 1,873 in run 11.
 The chains are longer for it, 234 mm between cells in all against 136 mm in run 11.
-In run 16, 92 of the final layout's 897 hold buffers sit in front of a scan data input.
+In run 18, 96 of the final layout's 668 hold buffers sit in front of a scan data input.
 The second stage of each synchronizer follows its first, so that no chain ends on a first stage.
 
 A lockup latch (``sg13g2_dllrq_1``) joins two parts of a chain whose clocks come from different roots, which happens where a chain leaves the LCLK root in the west strip and where it enters or leaves the RCLK root in the east strip.

@@ -188,3 +188,13 @@ WNS and TNS are setup slack at the slow corner in func mode, hold is at the fast
      - no marker (main and density decks); LVS 24 of 24
      - 600,182
      - r17_mbist_stop.rst
+   * - 18
+     - 457ee0f (RTL and constraints of c55643f, final stage with the pad-net delay cell)
+     - ``make signoff`` from a clean clone: SIGNOFF PASS in both configurations (29 passed each); every own check passes
+     - +1.127 (sign-off)
+     - 0
+     - +0.065 (fast)
+     - 0
+     - no marker (main and density decks); LVS 24 of 24
+     - 600,204
+     - r18_clean_signoff.rst
