@@ -5,19 +5,22 @@ An eDP receiver PHY on the west side delivers three link symbols per 90 MHz LCLK
 The chip writes the update rectangles it receives into its frame memory and refreshes the panel on the east side by itself at 30 to 100 Hz, so the source can put the link to sleep.
 The core runs at 85 MHz, ten March C- engines test the memories, every flop is on one of six scan chains, and a 10 MHz register ring configures the chip.
 
-<img src="runs/images/r16_routed.png" width="320" alt="Final layout, run 16">
+<img src="runs/images/r18_routed.png" width="320" alt="Final layout, run 18">
 
-Run 16, one `make signoff` from a clean clone with an empty `build/` at commit 8cea7cb, gives **SIGNOFF PASS** at the level `lemongrass_tcon` in both sign-off configurations (29 checks passed in each): in the func, mbist and shift modes at the slow, typical and fast corners, on the GDS with seal ring and metal fill, and with every BIST engine running in the power and drop workload of the mbist configuration.
-Every one of the project's own checks passes on the same layout once the chain table is generated again for its chains (record `runs/r16_clean_signoff.rst`).
+Run 18, one `make signoff` from a clean clone with an empty `build/` at commit 457ee0f, gives **SIGNOFF PASS** at the level `lemongrass_tcon` in both sign-off configurations (29 checks passed in each): in the func, mbist and shift modes at the slow, typical and fast corners, on the GDS with seal ring and metal fill, and with every BIST engine running in the power and drop workload of the mbist configuration.
+Every one of the project's own checks passes in the same run (record `runs/r18_clean_signoff.rst`).
 Its last lines are `SIGNOFF PASS lemongrass_tcon: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` and `SIGNOFF PASS lemongrass_tcon-mbist: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`.
 
-The RTL was changed after release 1.0 for three defects found against the interface (several packet headers cut short in one LCLK cycle counted once, the CRCs of an update whose START entry was dropped in a core reset lost, and soft resets asserted between the clock edges of registers in other domains), and its synthesis keeps the link parser's state register binary (commits ea57f6a and 8cea7cb).
-The RTL is frozen again at 8cea7cb; a change to it needs a reason from a report, a review or a failing test.
-The changed design was laid out by a new run of the whole flow (runs 15 and 16), not by an ECO on release 1.0's database, and no earlier ECO script or patch exists outside the flow.
+The RTL was changed after release 1.0 twice.
+The first change mended three defects found against the interface (several packet headers cut short in one LCLK cycle counted once, the CRCs of an update whose START entry was dropped in a core reset lost, and soft resets asserted between the clock edges of registers in other domains) and kept the link parser's state register binary (commits ea57f6a and 8cea7cb).
+The second makes a core reset during MBIST stop the engines before `A_BIST_EN` falls, and moves the checks on the update FIFO's outputs to the FIFO, where they take the FIFO's own resets (commits 8c6ce8c and c55643f).
+The same change bounds the update FIFO's Gray pointer paths at 8.0 ns, derived in the plan from the LCLK period and the clock spreads.
+The RTL is frozen again at c55643f; a change to it needs a reason from a report, a review or a failing test.
+Each change was laid out by a new run of the whole flow (runs 15 and 16, then 17 and 18), not by an ECO on an earlier database, and no earlier ECO script or patch exists outside the flow.
 
 ## Targets and results
 
-Figures are from run 16 (commit 8cea7cb), whose record is `runs/r16_clean_signoff.rst`.
+Figures are from run 18 (commit 457ee0f), whose record is `runs/r18_clean_signoff.rst`.
 
 | Target | Specification | Result |
 |---|---|---|
@@ -25,21 +28,22 @@ Figures are from run 16 (commit 8cea7cb), whose record is `runs/r16_clean_signof
 | Scanout latency | exactly 7 core cycles | 7 (bench workload) |
 | MBIST, ten macros | within 42,000 cycles at 85 MHz | 20,486 on the RTL and on the final netlist |
 | Burst rate | at most 2.6 cycles per word | 2.542 |
-| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs, 99.3% lines, 98.6% branches; 90% and 100% of mutants killed, 3 survivors, each equivalent at the ports |
+| Bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs, 99.3% lines, 98.4% branches; 93% and 100% of mutants killed, 2 survivors, each equivalent at the ports |
 | Gate-level bench | all runs on both netlists | 24 of 24 |
-| Setup, every mode | no negative slack | +0.104 ns (slow corner, func and mbist), +21.98 ns (shift) |
-| Hold, every mode | no negative slack | +0.222 ns slow, +0.152 ns typical, +0.097 ns fast (func, mbist and shift) |
+| Setup, every mode | no negative slack | +1.127 ns (slow corner, func and mbist), +21.74 ns (shift) |
+| Hold, every mode | no negative slack | +0.189 ns slow, +0.101 ns typical, +0.065 ns fast (func, mbist and shift) |
 | Slew, capacitance, fanout | within Liberty's limits | no miss at any corner |
-| Clock trees | clock-pin slew within 150 ps, port registers near the mean | met, with the worst clock-pin slew 67 ps (sign-off's clock figure); mean insertion at the slow corner CLK 3.17 ns (spread 0.441 ns), LCLK 1.99 ns (0.255 ns), RCLK 1.72 ns (0.039 ns) |
-| Utilization | 52% | 50.4% placed, 51.1% final |
+| Clock trees | clock-pin slew within 150 ps, port registers near the mean | met, with the worst clock-pin slew 79 ps (sign-off's clock figure); mean insertion at the slow corner CLK 3.16 ns (spread 0.443 ns), LCLK 1.98 ns (0.323 ns), RCLK 1.72 ns (0.042 ns) |
+| Crossings | bounded; Gray pointer bits within one LCLK period | 11.1 ns on every crossing and 8.0 ns on the Gray pointer paths, met with at least 5.80 ns to spare |
+| Utilization | 52% | 50.4% placed, 51.2% final |
 | Die | near square, at most 3980 x 3980 um | 3980 x 3980 um, aspect 1.00, sized by utilization (3974 um) over the west pad row (3313 um) |
-| Cells | about 31,000; synthesis at most 61,500 | 21,647 at synthesis, 29,297 standard cells in the final layout besides fill |
+| Cells | about 31,000; synthesis at most 61,500 | 21,994 at synthesis, 29,597 standard cells in the final layout besides fill |
 | Equivalence, RTL match, crossings, structure | pass | pass |
 | Routing, antenna | no open, short or antenna violation; signals on Metal1 to Metal5 | met |
 | DRC with seal ring and fill | no marker | no marker in the main and density decks (the kit's Pad.fR markers inside its own pads are noted by the command and not counted) |
 | LVS | clean | 24 of 24 items pass |
-| Power | measured | 21.8 mW in the update workload (clock 7.4 mW), 133.0 mW with all ten BIST engines running (typical corner; the SRAM power comes from its own typical Liberty, so both are estimates) |
-| Static IR drop | within 3% per rail, in update bursts and with all BIST engines running | 0.16% (VDD) and 0.19% (VSS) in the workload, 0.62% and 0.61% with all BIST engines running |
+| Power | measured | 21.9 mW in the update workload (clock 7.5 mW), 132.8 mW with all ten BIST engines running (typical corner; the SRAM power comes from its own typical Liberty, so both are estimates) |
+| Static IR drop | within 3% per rail, in update bursts and with all BIST engines running | 0.15% (VDD) and 0.17% (VSS) in the workload, 0.62% and 0.59% with all BIST engines running |
 | Supply current | within the DC limits | every strap, via and supply pad within its limit in both workloads; at most 33.5 mA in a supply pad of 1,040 or 1,200 mA |
 | Scan chains | six, within 5% of each other | 833 to 835 flops, 12 lockup latches; the shift simulation passes through all six on the final netlist |
 | Four-state run after reset | no unknown control output | pass on the final netlist |
@@ -49,19 +53,25 @@ Flat timing is the level's own timing, because the chip is one flat level.
 
 ## Closed and open
 
-Closed in runs 15 and 16: the three RTL defects, each with a test in the bench that fails on the RTL of f04e5e4 (header cuts in the link_errors run, CRCs of an update started in core reset in the core_reset run, soft resets written between clock edges in the link_reset and core_reset runs, checked by assertions on the update FIFO's outputs); a driver left over its capacitance limit by the last round's routing (the new capacitance stage, `flow/eco_cap.tcl`); and the rtl check's pairing of the parser's state bits.
-The reset scheme was reviewed again (Lemongrass-TCON design review, DR31 to DR42).
+Closed in runs 17 and 18:
+
+- A core reset during March C- lowered `A_BIST_EN` in the cycle after a macro access (design review DR35). The engines' operation registers and `A_BIST_EN` now take only the chip reset and stop synchronously, so no macro is accessed at the edge before or after the change. The core_reset run's four core resets during March C- fail the macro model's guard check on 8cea7cb and pass now, and MBIST passes when started again.
+- The assertion on the update FIFO's outputs into the frame memory fired at a chip reset whose RST_N fell between CLK edges, although the chip was right. Both output checks now sit in the FIFO under its own resets. The chip_reset run's 15 chip resets in a full-rate burst stop on that assertion in five trials on 8cea7cb and pass now.
+- The 11.1 ns crossing bound left out the clock spreads on the Gray pointer paths (DR37). Those paths now carry 8.0 ns, met at sign-off at every corner.
+- A register that an input pad drives missed hold in run 17, because the resizer does not buffer a pad's net. The final stage on the routed layout now gives it a delay cell.
+- The changed plan was reviewed again (Lemongrass-TCON design review, DR43 to DR49).
 
 Open:
 
-- Two findings of the reset review are older than the change and stay open: a core reset during March C- drops `A_BIST_EN` in the cycle after an access, which the macro forbids (DR35), and the 11.1 ns crossing bound leaves out the clock spreads at both ends of a Gray pointer path (DR37).
 - A core reset reaches the link side through a synchronizer, so what the link writes into the update FIFO in the up to four LCLK cycles before the write side closes is emptied without a count (DR31, stated in the interface).
 - While the update FIFO cannot take an entry (core reset, full), the link keeps at most 15 each of corrected headers, header errors and framing errors, and further ones are not counted (stated in the interface); words dropped meanwhile are counted only once LCLK runs again after the FIFO reopens.
+- A chip reset during MBIST can corrupt the words being accessed (DR46, stated in the plan), and neither it nor a core reset after a finished MBIST with no new start (DR44) is run by the testbench. No check counts the pins that the 8.0 ns bound names (DR48).
+- The chip_reset run's new trials find the old fault only through the RTL assertion; on a netlist, or with assertions off, nothing at the pins shows it.
 - The Murphi frame-order model still clears held start requests at an MBIST start and blanks whole frames, where the chip keeps the requests and blanks pixel by pixel (Frame memory protocol models, What the models leave out).
-- Design repair builds the high-fanout nets from `sg13g2_buf_1` trees (run 16, `make repair-breakdown`: 898 buffers for `scan_en`'s 5,017 loads, 366 for `core_rst_n`'s 2,059, 67 for the FIFO's `read_pointer[0]`), and 1,810 buffers (30,752 um2) drive long wires. The worst setup path (+0.104 ns) runs from `u_link_rx.update_start` to the clock gate of an update FIFO row.
-- Three mutants survive the bench; each is equivalent at the ports, for the reasons in the run 9 record.
+- Design repair builds the high-fanout nets from `sg13g2_buf_1` trees (run 18, `make repair-breakdown`: 896 buffers for `scan_en`'s 5,013 loads, 341 for `core_rst_n`'s 1,896, 64 for the FIFO's `read_pointer[0]`), and 1,860 buffers (41,764 um2) drive long wires. The worst setup path (+1.127 ns) runs from `u_link_rx.update_start` to the clock gate of an update FIFO row.
+- Two mutants survive the bench; each is equivalent at the ports, for the reasons in the run 9 record. The engines' band change has two branches that one macro per engine never takes, so they stay uncovered.
 - The SRAM has only a typical power view, so the power and drop figures are estimates; IOVDD and IOVSS are not analysed for drop; the command leaves the kit's extra DRC rules out for a design of this size.
-- Run 16 has not had a release run (`make release`); release 1.0 below is the last release.
+- Run 18 has not had a release run (`make release`); release 1.0 below is the last release.
 
 ## Release 1.0
 
@@ -111,7 +121,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place`, `make cts`, `make route` | the flow to each stage, in `build/flow` (`FLOW_BUILD` names another folder) |
-| `make eco`, `make gds` | the two repair rounds on the routed layout and the capacitance stage, then the seal ring and metal fill |
+| `make eco`, `make gds` | the two repair rounds on the routed layout and the final stage (capacitance buffers and pad-net delay cells), then the seal ring and metal fill |
 | `make signoff` | a clean rebuild to GDS, the whole sign-off run, the whole sign-off run of the mbist configuration (all BIST engines running in the power and drop workload), the supply-current check on both, the project's own checks and the hand-off views |
 | `make check-floorplan`, `make check-floorplan-final` | utilization, keep-outs, pin sides, macro orientation and routing layers, on the placed and on the final layout |
 | `make scan-check`, `make scan-sim`, `make xcheck` | chain lengths, the shift simulation through all six chains, and the four-state run after reset |
