@@ -1,6 +1,6 @@
-===============================================
+================================================
 Run 17: layout of the MBIST stop and FIFO checks
-===============================================
+================================================
 
 Run 17 is ``make gds`` in a fresh clone of commit c55643f with ``build/`` a link to an empty folder outside the checkout, on 8 threads, followed by both sign-off configurations with ``--record`` and the project's own layout checks side by side, as ``make signoff`` runs them, on the documents of commit 0918a82 (no design, constraint or flow change after c55643f).
 The RTL is that of c55643f: the engines' operation registers and ``A_BIST_EN`` take only the chip reset and stop synchronously at a core reset, and the assertions on the update FIFO's outputs take the FIFO's own resets.
