@@ -87,7 +87,7 @@ The sizes it finds are listed below.
      - 70 x 70 um
    * - Seal ring offset
      - 70 um
-   * - Core rings (offset 4.5 um, two rings of 10 um, 2 um apart)
+   * - Core rings on each side (offset from the core, two rings of 10 um, the space between them, 2 um to the pad cells): west and east on TopMetal1, 4.5 + 20 + 2 + 2; south and north on TopMetal2, 1.5 + 20 + 5 + 2
      - 28.5 um
    * - Macro ``RM_IHPSG13_1P_2048x64_c2_bm_bist``
      - 784.48 x 626.7 um
@@ -684,6 +684,11 @@ Power grid
 
 The core ring runs on TopMetal1 and TopMetal2 between the pads and the core and is fed by the four VDD and four VSS pads.
 Each ring is 10 um wide, VDD outside and VSS inside, and both lie between the pad cells' core edge and the core, on TopMetal2 along the south and north sides and on TopMetal1 along the west and east sides.
+On TopMetal1 the two rings are 2 um apart and the inner one lies 4.5 um from the core.
+On TopMetal2 they are 5 um apart, as the kit's recommended rule TM2.bR asks beside a TopMetal2 line wider than 5 um over a parallel run of more than 50 um, and the inner one lies 1.5 um from the core, so the band of every side is 28.5 um.
+The core box is rounded to the site and row grid from the low corner, so the outer ring lies 5.0 um (south), 2.5 um (west), 1.8 um (east) and 0.9 um (north) from the pad cells' core edge.
+The pad cells' own TopMetal2 stops 23.5 um or more inside that edge and their TopMetal1 2 um inside it, so the TopMetal1 rings keep 3.8 um (east) and 4.5 um (west) from the pads' TopMetal1.
+The project's check of that rule (``make topmetal2-space-check``) runs on the final GDS with seal ring and fill, because the kit's deck reports a narrow line beside a wide one but not two wide lines side by side.
 The core grid uses Metal5, TopMetal1 and TopMetal2 above the Metal1 rails of the standard cells, with straps of 3.2 um on TopMetal1 and 2.2 um on TopMetal2 at a pitch of 75.6 um.
 Metal5 straps cross each macro to reach its ``VDD``, ``VDDARRAY`` and ``VSS`` pins on Metal4.
 

@@ -45,8 +45,14 @@ export UTILIZATION_TARGET = 0.52
 export AREA_GROWTH = 1.70
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export CORE_RING_WIDTH = 10.0
-export CORE_RING_SPACING = 2.0
-export CORE_RING_OFFSET = 4.5
+# between the two rings on TopMetal1 (west and east sides) and on TopMetal2 (south and north sides): the kit's
+# rule TM2.bR asks 5 um beside a TopMetal2 line wider than 5 um over a parallel run of more than 50 um
+export CORE_RING_SPACINGS = 2.0 5.0
+# from the core to the inner ring on the west, south, east and north sides: the TopMetal2 sides give 3 um of
+# their offset to the wider spacing, so every side's band and the die stay as they were
+export CORE_RING_OFFSETS = 4.5 1.5 4.5 1.5
+# from the outer ring to the pad cells' core edge
+export CORE_RING_PAD_SPACING = 2.0
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -63,7 +63,14 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set io_offset [expr {$::env(IO_SEALRING_OFFSET) + $bondpad_size}]
-set ring_depth [expr {$::env(CORE_RING_OFFSET) + 2 * ($::env(CORE_RING_WIDTH) + $::env(CORE_RING_SPACING))}]
+# ring band of each side: offset from the core, two rings and the spacing between them on that side's layer
+# (TopMetal1 west and east, TopMetal2 south and north), and the spacing to the pad cells; the deepest side sets it
+lassign $::env(CORE_RING_SPACINGS) spacing_topmetal1 spacing_topmetal2
+set ring_depth 0.0
+foreach offset $::env(CORE_RING_OFFSETS) spacing [list $spacing_topmetal1 $spacing_topmetal2 $spacing_topmetal1 $spacing_topmetal2] {
+  set ring_depth [expr {max($ring_depth, $offset + 2 * $::env(CORE_RING_WIDTH) + $spacing + $::env(CORE_RING_PAD_SPACING))}]
+}
+utl::info FLW 12 [format "Core ring band %.1f um per side." $ring_depth]
 set io_depth [expr {$io_offset + $pad_height + $ring_depth}]
 
 # cell and macro area

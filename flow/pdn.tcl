@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid: ring fed by the supply pads, Metal1 rails, TopMetal1 and TopMetal2 straps
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $::env(CORE_RING_WIDTH) \
-  -spacings $::env(CORE_RING_SPACING) -core_offsets $::env(CORE_RING_OFFSET) -connect_to_pads
+  -spacings $::env(CORE_RING_SPACINGS) -core_offsets $::env(CORE_RING_OFFSETS) -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring

@@ -78,3 +78,30 @@ supply-current-bad:
 	cat $(CHECKS_BUILD)/supply_unknown_layout.log
 	grep -q 'are not the recognised layout' $(CHECKS_BUILD)/supply_unknown_layout.log
 	grep -q '^supply current: cannot run' $(CHECKS_BUILD)/supply_unknown_layout.log
+
+# the kit's recommended rule TM2.bR on the final GDS with seal ring and fill: no TopMetal2 space under 5.0 um
+# beside a line wider than 5.0 um over a parallel run of more than 50.0 um
+.PHONY: topmetal2-space-check topmetal2-space-check-bad
+TOPMETAL2_GDS ?= $(CHIP_GDS)
+
+topmetal2-space-check:
+	mkdir -p $(CHECKS_BUILD)
+	klayout -zz -r scripts/topmetal2_wide_space.py -rd input=$(TOPMETAL2_GDS) -rd top=lemongrass_tcon \
+	  -rd report=$(CHECKS_BUILD)/topmetal2_wide_space.txt
+
+# the case's two pairs that break the rule must give one marker each, and its three pairs that meet it none
+topmetal2-space-check-bad:
+	mkdir -p $(CHECKS_BUILD)
+	rm -f $(CHECKS_BUILD)/topmetal2_wide_space_case.gds $(CHECKS_BUILD)/topmetal2_wide_space_case.txt
+	klayout -zz -r tests/cases/topmetal2_wide_space.py -rd output=$(CHECKS_BUILD)/topmetal2_wide_space_case.gds
+	if klayout -zz -r scripts/topmetal2_wide_space.py -rd input=$(CHECKS_BUILD)/topmetal2_wide_space_case.gds \
+	  -rd report=$(CHECKS_BUILD)/topmetal2_wide_space_case.txt > $(CHECKS_BUILD)/topmetal2_wide_space_bad.log; then \
+	  cat $(CHECKS_BUILD)/topmetal2_wide_space_bad.log; exit 1; \
+	fi
+	cat $(CHECKS_BUILD)/topmetal2_wide_space_bad.log
+	grep -q 'FAIL TM2.bR: 2 markers in topmetal2_wide_space' $(CHECKS_BUILD)/topmetal2_wide_space_bad.log
+	grep -qx 'MARKER TM2.bR space 2.00 um over 200.00 um at (100.00, 11.00) in topmetal2_wide_space' \
+	  $(CHECKS_BUILD)/topmetal2_wide_space_case.txt
+	grep -qx 'MARKER TM2.bR space 2.00 um over 200.00 um at (100.00, 105.00) in topmetal2_wide_space' \
+	  $(CHECKS_BUILD)/topmetal2_wide_space_case.txt
+	test $$(wc -l < $(CHECKS_BUILD)/topmetal2_wide_space_case.txt) -eq 2

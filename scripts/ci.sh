@@ -25,6 +25,7 @@ stage check-floorplan make check-floorplan
 stage check-floorplan-bad make check-floorplan-bad
 stage scan-check make scan-check
 stage scan-check-bad make scan-check-bad
+stage topmetal2-space-check-bad make topmetal2-space-check-bad
 stage early make early
 
 if [ "$failed" -gt 0 ]; then
