@@ -61,8 +61,14 @@ for index in layout.layer_indexes():
     props.source_layer_index = index
     props.fill_color = match
     props.frame_color = match
-    props.dither_pattern = 1
+    # hollow shapes for the whole die; a window fills them (dither=0) so that each layer reads at once
+    props.dither_pattern = int(globals().get("dither", "1"))
     props.transparent = True
     view.insert_layer(view.end_layers(), props)
-view.zoom_fit()
+# window=x0,y0,x1,y1 in um shows that part of the die alone
+if "window" in globals():
+    x0, y0, x1, y1 = (float(value) for value in window.split(","))
+    view.zoom_box(pya.DBox(x0, y0, x1, y1))
+else:
+    view.zoom_fit()
 view.save_image(output, size, size)
