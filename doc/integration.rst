@@ -2,14 +2,15 @@
 Lemongrass-TCON integration notes
 =================================
 
-Lemongrass-TCON is delivered as a complete IHP SG13G2 die of 3980 x 3980 um (run 18) with 73 pads, seal ring and metal fill.
+Lemongrass-TCON is delivered as a complete IHP SG13G2 die of 3980 x 3980 um (run 19) with 73 pads, seal ring and metal fill.
 On the board it sits between an eDP receiver PHY on the west side and the connector of a 320x240 RGB565 panel on the east side.
 The behaviour at the pins and registers is specified in Lemongrass-TCON interface, and the pads are numbered in bond order in Pad list.
 
-The layout described here is run 18, a clean ``make signoff`` from a fresh clone at commit 457ee0f with an empty build folder, whose clock trees, scan order and tie cells are described in Lemongrass-TCON plan, Clock tree and Scan, and whose reset scheme is described in Lemongrass-TCON plan, Resets.
+The layout described here is run 19, a clean ``make signoff`` from a fresh clone at commit 52c535b with an empty build folder, whose clock trees, scan order and tie cells are described in Lemongrass-TCON plan, Clock tree and Scan, and whose reset scheme is described in Lemongrass-TCON plan, Resets.
 Its whole sign-off run gives SIGNOFF PASS, with 29 checks passed and the frozen, rebuilt, levels, faults and record checks not applicable, and so does the mbist configuration, which runs every check again with all ten BIST engines in the power and drop workload.
 Setup is met in all three modes with a worst slack of +1.127 ns, and hold with +0.065 ns.
 The run finds no capacitance, slew or fanout miss, no antenna violation and no DRC marker outside the kit's own pad cells, and LVS matches.
+The project's check of the kit's recommended rule TM2.bR, which the sign-off DRC does not report for two wide lines side by side, finds no marker on its final GDS; run 18's layout and release 1.0, whose TopMetal2 core rings were 2 um apart along the south and north sides, break that rule on both sides.
 The project's own checks also pass on this layout.
 Release 1.0 is the layout of run 11 (flow 6c73d98), and the figures of this document that changed from it are given beside run 11's where the change matters to the board.
 Every figure below names the run that measured it, and a figure that no run has measured yet names the target or sign-off item that gives it.
@@ -112,19 +113,19 @@ Its figures rest on the power figures below and are estimates for the same reaso
      - Run
    * - Grid segments, vias and core supply pads, update workload and all BIST engines running
      - every one within its limit
-     - run 18
+     - run 19
    * - Current in each VDD pad, all BIST engines running
      - 24.9 to 30.4 mA, limit 1,040 mA
-     - run 18
+     - run 19
    * - Current in each VSS pad, all BIST engines running
-     - 26.7 to 33.5 mA, limit 1,200 mA
-     - run 18
+     - 26.6 to 33.7 mA, limit 1,200 mA
+     - run 19
    * - Current in each VDD pad, update workload
      - 2.3 to 4.6 mA, limit 1,040 mA
-     - run 18
+     - run 19
    * - Current in each VSS pad, update workload
      - 2.4 to 4.8 mA, limit 1,200 mA
-     - run 18
+     - run 19
    * - Current in the IOVDD and IOVSS pads
      - not analysed
      -
@@ -156,19 +157,19 @@ The three input clocks are asynchronous to each other, and PCLK leaves the chip 
      - 85 MHz (11.765 ns)
      - oscillator, running whenever the chip is out of reset
      - 3.160 ns (registers 2.873 to 3.316 ns)
-     - run 18
+     - run 19
    * - ``LCLK``
      - west
      - 90 MHz (11.111 ns)
      - forwarded by the PHY, may stop no sooner than 32 cycles after the last symbol
      - 1.980 ns (registers 1.824 to 2.147 ns)
-     - run 18
+     - run 19
    * - ``RCLK``
      - south-east
      - 10 MHz (100 ns)
      - shared with the PHY
      - 1.718 ns (registers 1.701 to 1.742 ns)
-     - run 18
+     - run 19
    * - ``PCLK``
      - east, output
      - 10.625 MHz (94.12 ns)
@@ -184,11 +185,11 @@ The clock pins of the ten macros are reached at 2.852 ns on average, 0.294 ns ah
 
 ``LINK_SYM`` and ``LINK_LOCK`` must change 1.0 to 4.4 ns after the rising edge of LCLK at the pin.
 ``RING_IN`` may change up to 45 ns after a rising edge of RCLK, and ``RING_OUT`` and ``IRQ`` are valid from 45 ns before the next rising edge.
-In run 18 every hold, recovery and removal check is met in func, mbist and shift at all three corners, these inputs included.
+In run 19 every hold, recovery and removal check is met in func, mbist and shift at all three corners, these inputs included.
 At the slow corner the registers that capture ``LINK_SYM`` and ``LINK_LOCK`` lie within 0.010 ns of the mean insertion of LCLK (0.034 ns in run 11).
 ``make port-timing`` gives the worst slack at these pins from the final database and sign-off's parasitics, one session a corner, with the func constraints:
 
-.. list-table:: Worst slack at the data pins, func constraints (run 18)
+.. list-table:: Worst slack at the data pins, func constraints (run 19)
    :header-rows: 1
 
    * - Pins
@@ -229,12 +230,12 @@ The nominal margins follow from the CLK period (Lemongrass-TCON plan, PCLK and t
      - 40 ns
      - 30.6 ns
      - 29.77 ns (``PIX[0]``, func at the slow corner)
-     - run 18
+     - run 19
    * - Hold after the PCLK rise
      - 10 ns
      - 13.5 ns
      - 12.12 ns (``PIX[7]``, func at the slow corner), 12.69 ns at the fast corner
-     - run 18
+     - run 19
 
 Reset
 =====
@@ -263,13 +264,13 @@ Scan and memory BIST
 
 ``TEST_MODE`` and ``SCAN_EN`` must be held low on the board in operation.
 In scan test ``TEST_MODE`` is high, the tester shifts the six chains from ``LINK_SYM[5:0]`` to ``PIX[5:0]`` on CLK at 20 MHz (50 ns) with ``SCAN_EN`` high, and it holds LCLK and RCLK low.
-Run 18 has 833 to 835 flops on each chain and 12 lockup latches (Lemongrass-TCON scan and memory BIST, Chains).
+Run 19 has 833 to 835 flops on each chain and 12 lockup latches (Lemongrass-TCON scan and memory BIST, Chains).
 The macro contents are undefined after scan test, so a chip reset with ``TEST_MODE`` low and a whole-frame update must follow.
 The pin settings, the tester window and the chain table are given in Lemongrass-TCON scan and memory BIST, Scan.
 
 Memory BIST is started by a ring write of 1 to ``BIST_CTRL.START`` and tests all ten macros at once at 85 MHz.
 Its end sets ``BIST_STATUS.DONE`` and ``IRQ_STATUS.BIST_DONE``, and ``BIST_FAIL`` holds one bit for each macro that failed.
-The test takes 20,486 CLK cycles (the testbench mbist run on the RTL and on the final netlist, in the bench and gatesim items of run 18), and the frame is invalid afterwards.
+The test takes 20,486 CLK cycles (the testbench mbist run on the RTL and on the final netlist, in the bench and gatesim items of run 19), and the frame is invalid afterwards.
 The procedure and the ring frames are given in Lemongrass-TCON scan and memory BIST, Memory BIST.
 
 Power and static drop
@@ -289,11 +290,11 @@ The drop is static and is fed at the bond pads of the four VDD and four VSS pads
    * - Update workload (testbench workload run)
      - 21.9 mW (25.9 mW in run 11)
      - 0.17% of 1.2 V
-     - run 18
+     - run 19
    * - All ten BIST engines running (mbist run, while every macro is on its BIST port)
      - 132.8 mW (138.9 mW in run 11)
      - 0.62% of 1.2 V
-     - run 18
+     - run 19
 
 The specification's limit is a drop of 3% on each core rail in both workloads.
 

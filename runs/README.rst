@@ -195,6 +195,16 @@ WNS and TNS are setup slack at the slow corner in func mode, hold is at the fast
      - 0
      - +0.065 (fast)
      - 0
-     - no marker (main and density decks); LVS 24 of 24
+     - no marker (main and density decks); LVS 24 of 24; the core rings break TM2.bR twice, which these decks do not report (run 19 record)
      - 600,204
      - r18_clean_signoff.rst
+   * - 19
+     - 52c535b (design of run 18; TopMetal2 core rings 5 um apart, the project's TM2.bR check)
+     - ``make signoff`` from a clean clone: SIGNOFF PASS in both configurations (29 passed each); every own check passes, the TM2.bR check included
+     - +1.127 (sign-off)
+     - 0
+     - +0.065 (fast)
+     - 0
+     - no marker (main and density decks, and the project's TM2.bR check); LVS 24 of 24
+     - 600,204
+     - r19_ring_spacing.rst
